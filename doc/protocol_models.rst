@@ -1,0 +1,523 @@
+Protocol models
+===============
+
+The coherence protocol and the slice pipeline are checked in two Murphi models
+under ``model/murphi``. The message model (``messages.m``) holds the cores, the
+four link channels, the top's range check and configuration unit, and one
+slice with its directory, trackers and walker. The pipeline model
+(``pipeline.m``) holds one slice cycle by cycle, from arbitration to the cycle-5
+write, with the tag and directory tables, the replacement state and the
+trackers. Both are written for rumur and run at the smallest sizes at which
+requests collide. The range-table and resize scheme follows *Runtime-Assisted
+Deactivation in Task Parallel Programs*, sections III-C and III-D.
+
+Running the models
+------------------
+
+You run every check with ``make model`` at the top level, or directly:
+
+.. code-block:: sh
+
+   make -C model/murphi            # the six checks, each must pass
+   make -C model/murphi broken     # the broken variants, each must fail
+   make -C model/murphi messages-range BROKEN=RANGE_WITHOUT_WALK EXPECT=fail
+
+Each check copies its model into ``build/murphi``, sets the constants listed
+in the Makefile, generates C with ``rumur --threads 4 --deadlock-detection
+stuck``, compiles it with ``gcc -O2 -mcx16`` and runs it under a 300 s limit.
+A check fails on any error, on a run past the limit, and in ``broken`` on a
+variant that passes. The full log of each run, with the error trace, is left
+in ``build/murphi/CHECK.log``.
+
+Message model
+-------------
+
+Every core keeps, for each line, its cache state (invalid, shared or owned), a
+data value, at most one outstanding read, and a one-entry writeback buffer.
+Cores follow the rules in ``doc/interface.rst``. A core may store into an
+owned line, drop a shared copy silently, and write back an owned line at any
+time.
+
+The channels are modelled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - model
+   * - REQ
+     - one FIFO per link into the top, then one ingress FIFO per link in the
+       slice, which issues only the head of each
+   * - RSP
+     - one FIFO per core, so the fills of one slice reach a core in order
+   * - INV
+     - one FIFO per core, with no order against RSP, so an invalidation can
+       overtake a fill
+   * - ACK
+     - one FIFO per link, always sunk
+
+The slice's cache and memory are merged into one value per line. The slice
+processes a message in one step. A request that cannot go on is not issued,
+which has the same effect as a replay because a replay changes no state.
+Trackers hold a line, and request trackers also hold their directory way.
+
+The task runtime is modelled on core 0, which owns the range entry. It writes
+the entry only when no core has a request for the range's line outstanding,
+and it clears the entry only after it has written back or dropped its copy
+and got writeback done. Other cores send no request for the line from the
+range write until the clear is answered, but their writebacks may still be in
+flight. A size packet can be sent by the last core whenever the previous one
+has been answered.
+
+Coherence is checked with a single data bit per line and a record of the last
+value stored (``lastWrite``). A data response that is not the last value
+stored fails at once, and so does any valid copy in a core that differs from
+it.
+
+Pipeline model
+--------------
+
+Each clock edge decides the operation in cycle 4, arbitrates the next one in
+cycle 3 and writes the tables of the operation in cycle 5, in that order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work in the model
+   * - 3
+     - arbitration in the order tracker operation (fill or acknowledge
+       completion), walker step, then requests from the two links in either
+       order, and the tag and directory read. No operation is arbitrated in a
+       cycle in which cycle 5 writes.
+   * - 4
+     - the set from the SRAM, or from cycle 5 by the bypass when the set is
+       the same, tag and directory compare, victim choice skipping held ways,
+       tracker allocation, replacement update, replay
+   * - 5
+     - write of the whole tag and directory word when the operation changed it
+
+The model keeps a reference copy of both tables that is updated in cycle 4. A
+lookup that sees anything other than the reference copy fails as a stale set.
+The cores are reduced to the copies that the slice has granted to them. They
+send requests, drop shared copies and answer invalidations at any time, and
+memory answers a read at any time.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - model
+     - size
+   * - ``messages-collide``
+     - messages
+     - 3 cores (two on link 0, one on link 1), 1 line, 2 trackers
+   * - ``messages-victim``
+     - messages
+     - 3 cores, 2 lines in one directory set of 1 way, line 1 used by core 2
+       only, 2 trackers
+   * - ``messages-range``
+     - messages
+     - as ``messages-victim``, with one range entry over line 0 owned by core 0
+   * - ``messages-resize``
+     - messages
+     - 2 cores (one on each link), 2 lines, line 0 used by core 0 only, a
+       directory of 2 sets of 1 way at the large size and 1 set at the small
+       size
+   * - ``pipeline-ways``
+     - pipeline
+     - 2 links, 3 lines in one directory set of 2 ways, line 2 used by link 1
+       only, a tag table of one way, 2 trackers
+   * - ``pipeline-resize``
+     - pipeline
+     - 2 links, 2 lines, a directory of 2 sets of 1 way at the large size and
+       1 set at the small size, resize walker, 2 trackers
+
+Lines are restricted to some cores because the full sizes ran past the time
+limit (47 million states after 300 s for ``messages-resize`` with both cores
+on both lines). Every collision listed below still occurs at these sizes.
+
+What the models leave out
+-------------------------
+
+The message model leaves out the memory link and cache misses, beats, request
+tags, credits beyond the queue depths, more than one slice, more than one range
+entry and the configuration error status. One slice stands for all eight, so
+the configuration unit waits for one walk. The pipeline model leaves out data
+values, writebacks, non-coherent requests, range walks, the data SRAM, the
+memory write of dirty victims and the response and invalidation queues. Its
+replacement state is one bit for two ways.
+
+Neither model has resets. A core-domain or memory-domain reset alone, and an
+access in the first cycle after each, are questions of draining and of closed
+ports rather than of interleaved messages, so they need no Murphi model and
+are covered by the testbench.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check
+     - models
+   * - ownership
+     - invariant ``single writer`` (an owned copy excludes every other copy),
+       invariant ``one tracker per line``, and in the pipeline model
+       ``directory records every copy`` and ``one entry per line``
+     - both
+   * - data
+     - ``read returns stale data`` on every data response,
+       ``copies hold the latest write``, and ``lookup saw a stale directory
+       set`` or ``stale tag`` in cycle 4
+     - both
+   * - order
+     - ``request checked against the wrong range table``: a request compares
+       with the range table as its core expects from the packets it sent
+       before it on its link
+     - messages
+   * - deadlock
+     - the environment may stop starting work at any point (``start
+       draining``), after which only answers are allowed. A state in which
+       nothing can happen before every transaction has ended fails as a
+       deadlock. In the pipeline model, eight cycles without progress while
+       no tracker waits on a core or memory also fail.
+     - both
+   * - unexpected message
+     - every message that its receiver does not expect is an ``error``, for
+       example an acknowledge that no tracker waits for, data without a
+       request, or a shared invalidation of an owned line
+     - both
+
+Decisions
+---------
+
+The specification leaves these points open. The models fix them as follows, and the RTL
+must do the same or show that its choice is also safe.
+
+* The slice issues each link's requests in order. A replayed request stays at
+  the head of its ingress queue and blocks the link's later requests.
+* A recall invalidates the owner. A shared read that needed a recall leaves
+  the line shared by the requester alone.
+* A read for ownership that hits a shared entry gets the whole line, also
+  when the requester is a sharer.
+* A request tracker holds its line and way. Either the final directory state
+  is written in cycle 4 (pipeline model) or it is written when the tracker
+  completes (message model). Both are safe because no other request reaches
+  the line while it is held.
+* A directory victim tracker holds only its line. The new entry uses the way
+  at once.
+* The range entry is in force from the cycle in which the configuration unit
+  takes the packet. The link that sent it is held until the completion.
+* A walker that meets an entry held by a tracker waits at that entry.
+* A request from a core that the directory records as owner cannot occur when
+  the cores keep their rules, and is treated as an error.
+* Used, for a core that holds a recall until its ownership fill, means one
+  store into the line.
+
+Results
+-------
+
+All six checks pass. The figures are from one run with 4 threads. State counts
+of the broken variants vary a little from run to run because the search is
+parallel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - states
+     - rules fired
+     - time
+   * - ``messages-collide``
+     - 118,020
+     - 381,310
+     - 1 s
+   * - ``messages-victim``
+     - 14,133,448
+     - 60,850,256
+     - 142 s
+   * - ``messages-range``
+     - 16,975,416
+     - 73,999,584
+     - 167 s
+   * - ``messages-resize``
+     - 8,270,432
+     - 34,401,836
+     - 51 s
+   * - ``pipeline-ways``
+     - 6,234,886
+     - 26,444,475
+     - 58 s
+   * - ``pipeline-resize``
+     - 1,818,450
+     - 8,104,135
+     - 13 s
+
+Each broken variant fails as follows. The variant is set with ``BROKEN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - check
+     - property that fails
+     - case
+   * - ``NO_WRITEBACK_BUFFER``
+     - ``messages-collide``
+     - read returns stale data
+     - ``recall_crosses_writeback``
+   * - ``ONE_KIND_AT_ONCE``
+     - ``messages-collide``
+     - read returns stale data
+     - ``recall_before_ownership_fill``
+   * - ``ONE_KIND_WAIT``
+     - ``messages-collide``
+     - deadlock
+     - ``shared_invalidation_during_upgrade``
+   * - ``KEEP_STALE_FILL``
+     - ``messages-collide``
+     - single writer
+     - ``shared_invalidation_before_fill``
+   * - ``SILENT_CLEAN_DROP``
+     - ``messages-collide``
+     - request from the recorded owner
+     - ``clean_owned_line_written_back``
+   * - ``REQUEST_IN_BUFFER``
+     - ``messages-collide``
+     - read returns stale data
+     - ``request_waits_for_writeback``
+   * - ``VICTIM_NOT_SKIPPED``
+     - ``messages-victim``
+     - one tracker per line
+     - ``victim_skips_held_way``
+   * - ``RANGE_WITHOUT_WALK``
+     - ``messages-range``
+     - read returns stale data
+     - ``range_over_owned_line``
+   * - ``RANGE_NOT_HELD``
+     - ``messages-range``
+     - request checked against the wrong range table
+     - ``request_behind_range_write``
+   * - ``RANGE_IGNORES_VICTIMS``
+     - ``messages-range``
+     - read returns stale data
+     - ``range_waits_for_victim``
+   * - ``NO_RESIZE_REPLAY``
+     - ``messages-resize``
+     - single writer
+     - ``resize_with_traffic``
+   * - ``NO_WRITE_SLOT``
+     - ``pipeline-ways``
+     - lookup saw a stale directory set
+     - ``same_set_spacing``
+   * - ``NO_BYPASS``
+     - ``pipeline-ways``
+     - lookup saw a stale directory set
+     - ``same_set_spacing``
+   * - ``VICTIM_NOT_SKIPPED``
+     - ``pipeline-resize``
+     - one tracker per line
+     - ``victim_skips_held_way``
+   * - ``HOLD_IN_PIPELINE``
+     - ``pipeline-ways``
+     - pipeline makes no progress
+     - ``miss_behind_held_line``
+   * - ``REQUESTS_FIRST``
+     - ``pipeline-ways``
+     - pipeline makes no progress
+     - ``miss_behind_held_line``
+
+In the two-way pipeline check, a victim in a held way cannot be reached with
+two trackers and a one-way tag table, because such a request needs a third
+tracker. The one-way resize check reaches it, so ``VICTIM_NOT_SKIPPED`` is
+shown there. The pipeline model has no variant without replay during a walk.
+Walker steps win arbitration and re-arbitrate every cycle, so no request
+reaches cycle 4 in a slice while its walker runs. The message model, in which
+requests and walker steps interleave freely, shows the replay rule
+(``NO_RESIZE_REPLAY``).
+
+Counterexamples and directed tests
+----------------------------------
+
+Each counterexample below is a directed test for the testbench. Core 0 and
+core 1 are on link 0 and core 8 is on link 1. X and Y are lines of the same
+slice, and at 256 directory entries they fall in the same directory set
+(address bits 14:9 equal). Every test ends with the scoreboard check of every
+data response against the reference model, and with every transaction
+answered.
+
+``recall_crosses_writeback`` (DR-1)
+   1. Core 0 reads X for ownership and stores into it.
+   2. Core 1 sends a shared read of X, and core 0 sends its writeback of X in
+      the next cycle, so the read is ahead on link 0.
+   3. The slice recalls X from core 0, whose line is in its writeback buffer.
+      Core 0 answers with a dirty acknowledge from the buffer.
+   4. Core 1 must get core 0's data. The writeback is then dropped and still
+      answered with writeback done.
+
+   Without the buffer, core 0 answered clean and core 1 got the old data.
+
+``recall_before_ownership_fill`` (DR-2, recall case)
+   1. Core 0 and core 8 send shared reads of X. Core 8's is taken first and
+      core 8 gets its shared copy.
+   2. Core 8 sends a read for ownership of X, which is granted at once.
+   3. Core 0's read is taken next, and the slice recalls X from core 8.
+      Delay core 8's RSP so that the recall arrives before the fill.
+   4. Core 8 must hold the recall, take the fill, store, and only then answer
+      dirty. Core 0 must get core 8's store.
+
+   With one invalidation kind answered at once, core 8 answered clean from its
+   shared copy and core 0 got the old data.
+
+``shared_invalidation_during_upgrade`` (DR-2, stale sharer case)
+   1. Core 0 reads X and holds it shared.
+   2. Core 1 sends a shared read of X, then core 0 a read for ownership of X,
+      both on link 0, and core 8 a read for ownership of X on link 1.
+   3. Core 8's request is taken first. The slice sends a shared-kind
+      invalidation to core 0.
+   4. Core 0 must answer at once although its own read for ownership is
+      outstanding. All three requests must complete.
+
+   With one kind that waits for a pending ownership fill, core 0 waited for
+   its own fill, whose request was replayed because core 8's tracker held X,
+   and nothing moved.
+
+``shared_invalidation_before_fill`` (case 3)
+   1. Core 0 sends a shared read of X and core 8 a read for ownership of X.
+      Core 0's is taken first.
+   2. Delay core 0's RSP so that the shared invalidation for core 8's request
+      arrives before core 0's fill. Core 0 answers clean at once.
+   3. Core 0 uses the fill for its one read and keeps no copy. Core 8 gets X
+      owned and stores.
+   4. A second read of X by core 0 must go to the cluster and return core 8's
+      store.
+
+   When core 0 kept the fill, it held a shared copy beside core 8's owned one.
+
+``clean_owned_line_written_back`` (case 4)
+   1. Core 8 reads X for ownership and does not store.
+   2. Core 8 evicts X. It must send a clean writeback and keep X in its buffer.
+   3. Core 8 reads X again only after writeback done. Core 0 reads X for
+      ownership at the same time.
+   4. Every request completes, and the directory records exactly one owner.
+
+   When core 8 dropped the clean line silently, its next request for X came
+   from the core that the directory still recorded as owner. A read for
+   ownership would then be recalled from the requester itself, which holds
+   the recall for the fill that the recall blocks.
+
+``request_waits_for_writeback`` (case 4)
+   1. Core 8 reads X for ownership and writes X back.
+   2. Core 0 sends a shared read of X.
+   3. Core 8 wants X again. Its agent must wait for writeback done before it
+      sends the read for ownership.
+   4. Core 0 must get the latest store.
+
+   When core 8 asked again before writeback done, its new read for ownership
+   was granted while the old line still sat in its buffer. The recall for
+   core 0's read was answered from the buffer with the old data, core 8 then
+   stored into its new copy, and core 0 got stale data.
+
+``victim_skips_held_way`` (DR-4)
+   1. Set 256 entries. Fill the four ways of one directory set with lines owned
+      by core 8.
+   2. Core 0 reads one of them (X). The slice recalls X, and the testbench
+      holds core 8's acknowledge.
+   3. Hit the other three ways so that the replacement points at X's way.
+   4. Core 1 reads a fifth line Y of that set. The victim must be another way.
+      With all four ways held, Y is replayed until a tracker finishes.
+   5. Release the acknowledge. Every request completes.
+
+   When the victim ignored the held way, two trackers held X, and the recall's
+   completion overwrote the entry of the new line.
+
+``range_over_owned_line`` (case 1)
+   1. Core 1 reads X for ownership and stores into it.
+   2. Core 0 writes a range entry over X with owner 0, and reads X on link 0 in
+      the next cycle.
+   3. The slice recalls X from core 1 during the walk. The completion and then
+      core 0's read are answered after the dirty acknowledge.
+   4. Core 0's read is non-coherent and returns core 1's store.
+
+   Without the walk, core 0's non-coherent read returned the old data.
+
+``request_behind_range_write`` (order)
+   1. Core 0 writes a range entry over X with owner 0, and reads X on link 0 in
+      the next cycle.
+   2. The read must be non-coherent. Core 0 then writes X back, waits for
+      writeback done, and clears the range.
+   3. Core 8 reads X for ownership. No invalidation may go to core 0.
+
+   When the link was not held and the entry came into force only at the
+   completion, the read was checked against the old table and became
+   coherent.
+
+``range_waits_for_victim`` (a rule added by the model)
+   1. Set 256 entries. Core 8 reads X for ownership and stores into it.
+   2. Core 8 reads lines of X's directory set until X is the victim. Hold core
+      8's acknowledge of the recall.
+   3. Core 0 writes a range entry over X with owner 0 and reads X.
+   4. The range completion must wait for the acknowledge. Core 0's read
+      returns core 8's store.
+
+   When the walk ended without waiting for the victim's tracker, core 0 read
+   X from the cache before the dirty data arrived.
+
+``resize_with_traffic`` (DR-6)
+   1. At 256 entries, core 0 reads X, where X's set at 1,024 entries differs
+      from its set at 256 (address bit 15 or 16 set).
+   2. Send a size packet of 1,024 entries, and in the next cycle core 8 reads X
+      for ownership.
+   3. Core 0's copy must be invalidated before core 8 gets X.
+   4. Repeat from 1,024 to 256 entries.
+
+   When coherent requests went on during the walk, core 8's read missed under
+   the new index and was granted while core 0 still held a copy.
+
+``same_set_spacing`` (DR-9)
+   1. Core 0 reads X (a directory miss that allocates).
+   2. Core 8 reads X for ownership 1, 2 and 3 cycles later at the slice
+      input, in three runs.
+   3. In every run core 0 must be invalidated, and exactly one directory entry
+      of X remains.
+
+   Without the bypass, the request one cycle behind read the set before the
+   allocation. Without the write slot, the request two cycles behind read
+   the set in the write cycle and got the old word.
+
+``miss_behind_held_line`` (DR-5)
+   1. Core 0 reads X for ownership, a cache miss. Delay the memory answer.
+   2. Core 8 reads X, which finds X held and is replayed.
+   3. Answer the memory read. The fill must enter the pipeline within a few
+      cycles, and both requests complete.
+   4. Repeat with ``TRACKERS`` + 1 misses to different lines.
+
+   When a request waited in cycle 4, the fill could not enter. When requests
+   won arbitration over fills, core 8's replay won every cycle.
+
+Rules for the RTL
+-----------------
+
+These rules follow from the checks. They are in addition to the rules for the
+cores in ``doc/interface.rst``.
+
+* A range walk is done only when no tracker holds a line inside the range,
+  including directory victims started before the walk. The completion and the
+  release of the held link wait for that.
+* Cycle 4 takes the set from cycle 5 whenever cycle 5 writes the same set, and
+  no lookup is arbitrated in a cycle in which cycle 5 writes.
+* Victim choice skips every way that a request tracker holds, and a request
+  with all ways held is replayed.
+* A request that cannot go on leaves cycle 4 at once, and fills and
+  acknowledge completions are arbitrated ahead of requests and of replays.
+* Coherent requests are replayed while the slice's walker runs, and the
+  walker waits at an entry that a tracker holds.
+* The top holds a link's later requests from the cycle in which a range write
+  is taken until its completion, and the entry is in force from that cycle.
+* A coherent writeback is replayed while its line is held, and is dropped
+  unless its core is the recorded owner. It is always answered.
