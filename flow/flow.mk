@@ -1,0 +1,155 @@
+# Synthesis through placement
+
+FLOW_THREADS ?= 8
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+RTL_COMMON := rtl/common/anchoveta_pkg.sv $(filter-out rtl/common/anchoveta_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_SLICE := $(filter %_pkg.sv,$(sort $(wildcard rtl/slice/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/slice/*.sv)))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+SLICE_MACROS := fakeram_256x128 fakeram7_64x256 fakeram_256x64
+
+# A stage reruns only when the content of an input changes. Each input is
+# represented by a stamp holding its checksum, which is rewritten (and so
+# made newer) only when the checksum differs.
+STAMP := build/stamp
+stamp = $(patsubst %,$(STAMP)/%.md5,$(1))
+
+$(STAMP)/%.md5: % flow-force
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: flow-force
+flow-force:
+
+.PRECIOUS: $(STAMP)/%.md5
+
+# Parameters from the command line (such as TRACKERS=10) and the file list,
+# rewritten only when they change, so that a removed file also reruns synthesis
+SLICE_PARAMETERS = $(if $(TRACKERS),TRACKERS $(TRACKERS))
+
+build/dir_slice/synth.vars: flow-force
+	@mkdir -p $(@D)
+	@printf '%s\n' '$(SLICE_PARAMETERS)' '$(RTL_COMMON) $(RTL_SLICE)' | cmp -s - $@ \
+		|| printf '%s\n' '$(SLICE_PARAMETERS)' '$(RTL_COMMON) $(RTL_SLICE)' > $@
+
+build/anchoveta_dir/synth.vars: flow-force
+	@mkdir -p $(@D)
+	@printf '%s\n' '' '$(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)' | cmp -s - $@ \
+		|| printf '%s\n' '' '$(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)' > $@
+
+# Synthesis
+synth_env = SYNTH_TOP=$(1) SYNTH_OUT=build/$(1) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_SDC=constraints/$(1)_func.sdc \
+	SYNTH_PARAMETERS="$$(head -1 build/$(1)/synth.vars)"
+synth_log = > build/$(1)/synth.log 2>&1 || { tail -40 build/$(1)/synth.log; exit 1; }
+
+build/dir_slice/synth.v: $(call stamp,$(RTL_COMMON) $(RTL_SLICE) constraints/dir_slice_func.sdc $(SYNTH_SCRIPT)) \
+		build/dir_slice/synth.vars
+	@echo "synth dir_slice: $$(head -1 build/dir_slice/synth.vars)"
+	@start=$$(date +%s); $(call synth_env,dir_slice) SYNTH_MACROS="$(SLICE_MACROS)" SYNTH_BLACKBOXES="" \
+		SYNTH_RTL="$(RTL_COMMON) $(RTL_SLICE)" $(SYNTH_RUN) $(call synth_log,dir_slice); \
+		echo "synth dir_slice: $$(grep -h -E '^Cells ' build/dir_slice/synth.log) in $$(($$(date +%s) - start)) s"
+
+build/anchoveta_dir/synth.v: $(call stamp,$(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) constraints/anchoveta_dir_func.sdc \
+		$(SYNTH_SCRIPT)) build/anchoveta_dir/synth.vars
+	@echo "synth anchoveta_dir"
+	@start=$$(date +%s); $(call synth_env,anchoveta_dir) SYNTH_MACROS="" SYNTH_BLACKBOXES="dir_slice" \
+		SYNTH_RTL="$(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)" $(SYNTH_RUN) $(call synth_log,anchoveta_dir); \
+		echo "synth anchoveta_dir: $$(grep -h -E '^Cells ' build/anchoveta_dir/synth.log) in $$(($$(date +%s) - start)) s"
+
+.PHONY: synth-dir_slice synth-anchoveta_dir
+synth-dir_slice: build/dir_slice/synth.v
+synth-anchoveta_dir: build/anchoveta_dir/synth.v
+
+# Layout stages, each a session that reads the last stage's database
+# $(1) is the level, $(2) the stage's script and $(3) the mode of its constraints.
+stage_log = build/$(1)/$(2)$(if $(filter shift,$(3)),_shift).log
+stage_run = @start=$$(date +%s); \
+	LEVEL=$(1) BUILD=build/$(1) SDC=constraints/$(1)_$(3).sdc MODE=$(3) THREADS=$(FLOW_THREADS) \
+	$(PNR_RUN) flow/$(2).tcl > $(call stage_log,$(1),$(2),$(3)) 2>&1 \
+	|| { tail -40 $(call stage_log,$(1),$(2),$(3)); exit 1; }; \
+	echo "place $(1): $(2)$(if $(filter shift,$(3)), (shift)) in $$(($$(date +%s) - start)) s"
+stage_inputs = flow/settings/$(1).tcl flow/lef.tcl flow/liberty.tcl flow/constraints.tcl constraints/$(1)_func.sdc \
+	$($(1)_views)
+
+# The top reads the slice as a block, by its abstract and its timing view
+anchoveta_dir_views := build/dir_slice/dir_slice.lef build/dir_slice/dir_slice_placed_slow.lib
+
+define layout_rules
+build/$(1)/plan.tcl: $$(call stamp,build/$(1)/synth.v flow/settings/$(1).tcl flow/floorplan.py $(2))
+	@echo "place $(1): plan"
+	@$$(PYTHON) flow/floorplan.py --level $(1) --settings flow/settings/$(1).tcl --netlist build/$(1)/synth.v \
+		$$(addprefix --lef ,$(2)) --out $$@
+
+build/$(1)/1_floorplan.odb: $$(call stamp,build/$(1)/synth.v build/$(1)/plan.tcl flow/floorplan.tcl $$(call stage_inputs,$(1)))
+	$$(call stage_run,$(1),floorplan,func)
+
+build/$(1)/2_macros.odb: $$(call stamp,build/$(1)/1_floorplan.odb flow/macros.tcl $$(call stage_inputs,$(1)))
+	$$(call stage_run,$(1),macros,func)
+
+build/$(1)/3_scan.odb: $$(call stamp,build/$(1)/2_macros.odb flow/scan_swap.tcl $$(call stage_inputs,$(1)))
+	$$(call stage_run,$(1),scan_swap,func)
+
+build/$(1)/4_pins.odb: $$(call stamp,build/$(1)/3_scan.odb flow/pins.tcl $$(call stage_inputs,$(1)))
+	$$(call stage_run,$(1),pins,func)
+
+build/$(1)/5_taps.odb: $$(call stamp,build/$(1)/4_pins.odb flow/taps.tcl $$(call stage_inputs,$(1)))
+	$$(call stage_run,$(1),taps,func)
+
+build/$(1)/6_grid.odb: $$(call stamp,build/$(1)/5_taps.odb flow/grid.tcl flow/pdn_slice.tcl flow/pdn_top.tcl \
+		$$(call stage_inputs,$(1)))
+	$$(call stage_run,$(1),grid,func)
+
+build/$(1)/7_global.odb: $$(call stamp,build/$(1)/6_grid.odb flow/global_place.tcl $$(call stage_inputs,$(1)))
+	$$(call stage_run,$(1),global_place,func)
+
+build/$(1)/placed.odb: $$(call stamp,build/$(1)/7_global.odb flow/scan_stitch.tcl $$(call stage_inputs,$(1)))
+	$$(call stage_run,$(1),scan_stitch,func)
+
+build/$(1)/placed.def: build/$(1)/placed.odb
+	@test -f $$@
+
+# Check and time the placed design in both modes
+build/$(1)/placed.func.figures: $$(call stamp,build/$(1)/placed.odb flow/report.tcl $$(call stage_inputs,$(1)))
+	$$(call stage_run,$(1),report,func)
+	@cat $$@
+
+build/$(1)/placed.shift.figures: $$(call stamp,build/$(1)/placed.odb flow/report.tcl constraints/$(1)_shift.sdc \
+		$$(call stage_inputs,$(1)))
+	$$(call stage_run,$(1),report,shift)
+	@cat $$@
+
+build/$(1)/placed.png: $$(call stamp,build/$(1)/placed.def flow/picture.tcl flow/settings/$(1).tcl)
+	@echo "place $(1): picture"
+	@LEVEL=$(1) PICTURE_DEF=build/$(1)/placed.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+		$$(OPENROAD) -exit flow/picture.tcl > build/$(1)/picture.log 2>&1 || { tail -20 build/$(1)/picture.log; exit 1; }
+
+.PHONY: place-$(1) check-floorplan-$(1)
+place-$(1): build/$(1)/placed.odb build/$(1)/placed.def build/$(1)/placed.png \
+	build/$(1)/placed.func.figures build/$(1)/placed.shift.figures
+
+check-floorplan-$(1): build/$(1)/placed.def
+	$$(PYTHON) scripts/check_floorplan.py --level $(1) --def build/$(1)/placed.def --settings flow/settings/$(1).tcl
+endef
+
+$(eval $(call layout_rules,dir_slice,))
+$(eval $(call layout_rules,anchoveta_dir,build/dir_slice/dir_slice.lef))
+
+# The slice as a block of the top, by its abstract and a timing view of each
+# corner, one session a corner so that no view takes another corner's delays
+build/dir_slice/dir_slice.lef: $(call stamp,build/dir_slice/placed.odb flow/abstract.tcl)
+	@LEVEL=dir_slice BUILD=build/dir_slice $(PNR_RUN) flow/abstract.tcl > build/dir_slice/abstract.log 2>&1 \
+		|| { tail -20 build/dir_slice/abstract.log; exit 1; }
+	@echo "place dir_slice: abstract"
+
+build/dir_slice/dir_slice_placed_%.lib: $(call stamp,build/dir_slice/placed.odb flow/views.tcl \
+		$(call stage_inputs,dir_slice))
+	@LEVEL=dir_slice BUILD=build/dir_slice CORNER=$(corner_$*) $(PNR_RUN) flow/views.tcl \
+		> build/dir_slice/views_$*.log 2>&1 || { tail -20 build/dir_slice/views_$*.log; exit 1; }
+	@echo "place dir_slice: $* view"
+
+corner_slow := SS
+corner_typical := TT
+corner_fast := FF
+
+place-dir_slice: build/dir_slice/dir_slice.lef $(patsubst %,build/dir_slice/dir_slice_placed_%.lib,slow typical fast)

@@ -1,0 +1,26 @@
+# Top grid, M7 to M9 over the slices
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Rails and straps under the spine and the memory bridge
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Mesh over everything, with the M9 straps of each rail 50 um apart under the bumps
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+
+# Vias, spaced on V6 and V8 as the design rules ask
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Slice supply pins on M6, joined by the M7 straps above them
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $blocks -halo [list $macro_row_halo $macro_row_halo $macro_row_halo $macro_row_halo]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
