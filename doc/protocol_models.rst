@@ -222,9 +222,12 @@ must do the same or show that its choice is also safe.
 Results
 -------
 
-All six checks pass. The figures are from one run with 4 threads. State counts
-of the broken variants vary a little from run to run because the search is
-parallel.
+All six checks pass. The figures are from one run with 4 threads, which took
+7.5 minutes with generation and compilation. The broken variants take about
+3 minutes, almost all of it compilation, and each fails within its first
+200,000 states. Their state counts vary a little from run to run because the
+search is parallel, and for the same reason a variant can stop at a different
+property from one run to the next.
 
 .. list-table::
    :header-rows: 1
@@ -236,27 +239,27 @@ parallel.
    * - ``messages-collide``
      - 118,020
      - 381,310
-     - 1 s
+     - under 1 s
    * - ``messages-victim``
      - 14,133,448
      - 60,850,256
-     - 142 s
+     - 121 s
    * - ``messages-range``
      - 16,975,416
      - 73,999,584
-     - 167 s
+     - 157 s
    * - ``messages-resize``
      - 8,270,432
      - 34,401,836
-     - 51 s
+     - 53 s
    * - ``pipeline-ways``
      - 6,234,886
      - 26,444,475
-     - 58 s
+     - 59 s
    * - ``pipeline-resize``
      - 1,818,450
      - 8,104,135
-     - 13 s
+     - 14 s
 
 Each broken variant fails as follows. The variant is set with ``BROKEN``.
 
@@ -309,7 +312,7 @@ Each broken variant fails as follows. The variant is set with ``BROKEN``.
      - ``range_waits_for_victim``
    * - ``NO_RESIZE_REPLAY``
      - ``messages-resize``
-     - single writer
+     - single writer, or read returns stale data
      - ``resize_with_traffic``
    * - ``NO_WRITE_SLOT``
      - ``pipeline-ways``

@@ -46,6 +46,7 @@ BROKEN_RUNS := \
 all: $(CHECKS)
 
 $(CHECKS):
+	@command -v $(RUMUR) > /dev/null || { echo "$@: FAIL, rumur not found (Debian package rumur)"; exit 1; }
 	@mkdir -p $(BUILD)
 	@echo "$@$(SUFFIX): generating with BROKEN=$(BROKEN)"
 	@cp $(MODEL_DIR)/$(word 1,$($@)) $(BUILD)/$@$(SUFFIX).m
