@@ -1,0 +1,339 @@
+Verification
+============
+
+The top-level testbench ``anchoveta_dir_tb`` checks ``anchoveta_dir`` at its
+ports against a reference model written from the :doc:`specification` and the
+:doc:`interface` document. It holds one instance of the design, named ``dut``,
+sixteen core agents on the two links, a memory agent on ``clk_mem``, and the
+model that every response, invalidation and memory transfer is checked
+against. It reaches no signal inside the design and writes no file.
+
+.. list-table:: Files
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - contents
+   * - ``model/anchoveta_model_pkg.sv``
+     - the reference model: memory image, line values and their history,
+       copies held by the cores, range table, directory size, and the checks
+   * - ``tb/anchoveta_tb_pkg.sv``
+     - the core agents (requests, credits, writeback buffers, answers to
+       invalidations) and the memory agent
+   * - ``tb/anchoveta_dir_tb.sv``
+     - clocks, resets, port drivers and monitors, watchdog
+   * - ``tb/tb_helpers.svh``, ``tb/tb_runs.svh``
+     - helper tasks and the runs
+   * - ``tests/cases/*.svh``
+     - one task for each directed case of the :doc:`design_review` and for
+       each counterexample of the :doc:`protocol_models`
+
+Model
+-----
+
+Every value a core writes is a new version of its line, and every beat on a
+link carries its line address, version, beat index and a check field. A beat
+that names the wrong line or beat, or fails its check, is an error wherever it
+appears. The model keeps, for each line, the versions in the order the cores
+wrote them and the cycle of each write, the version held by memory, and what
+each core holds (nothing, a shared copy, an owned copy, or a private copy
+inside its own range), its writeback buffer and its outstanding read.
+
+The model also keeps the range table and the directory size in force. A range
+write or a size packet takes effect when its answer arrives. A request that
+follows a range write on the same link already sees the new entry, as the
+:doc:`interface` document requires, so the bench may send it before the answer.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - rule
+   * - responses
+     - Each is matched by core and request tag to an outstanding request, on
+       the link of its core. Reads get four data beats in order, writebacks
+       one writeback done, configuration packets done, or error for size code 3
+       and kinds 2 and 3. ``rsp_data`` and ``rsp_beat`` are 0 on answers that
+       carry no data. Packets are never interleaved.
+   * - read values
+     - A read returns a version that was the line's latest at some cycle from
+       its request flit to its last data beat.
+   * - ownership
+     - An ownership fill finds no other core holding the line, and a shared
+       fill finds no owner unless an invalidation of that read reached the core
+       before it. So no two cores ever hold write permission at once.
+   * - invalidations
+     - A shared invalidation goes only to a core that asked for the line since
+       its last answer for it, and a recall only to a core that asked for
+       ownership. Neither reaches a core inside its own range. The mask is not
+       empty, and the transaction tag names the line's slice and a tracker
+       below 12. A shared invalidation never reaches the owner, and a recall
+       never reaches a core that only holds a shared copy.
+   * - memory writes
+     - Four beats of one line and version in order, never cut by another
+       request. The version is one that a core wrote, and is never older than
+       memory's or than that of a writeback of the line already answered. Memory requests name the line's slice and a tracker below 12,
+       and no id is reused before its answer.
+   * - credits
+     - No flit without a credit in either direction. The cluster never grants
+       more than 8 request, 8 acknowledge or 8 memory response credits, and
+       holds all of them again whenever it is idle.
+   * - resets
+     - No core port shows a valid or a credit from the third cycle of a
+       core-domain reset, and no memory port from the third cycle of a
+       memory-domain reset. After a core-domain reset the cores have lost
+       everything, memory holds the latest value of every line, and no write
+       packet is left incomplete when the ports open.
+   * - capacity
+     - Whenever traffic has drained, the cores hold at most four lines of any
+       directory set under the size in force, and no line inside a new range.
+   * - end of run
+     - Every request is answered (a request unanswered after 20,000 cycles
+       stops the run), every line the run touched is read back and checked, and
+       the watchdog ends a run after 400 us.
+
+Core and memory agents
+----------------------
+
+The core agents keep the rules listed in the :doc:`interface` document under
+*Rules for the cores*. A core answers a shared invalidation at once, answers a
+recall from its copy or its writeback buffer (dirty in both cases, as the line
+is held), and holds a recall that meets its pending ownership fill until that
+fill has arrived and been written. A shared fill that an invalidation overtook
+is used once and not kept. Every owned copy, clean or dirty, leaves by a
+writeback, and no request is sent for a line in the writeback buffer. Shared
+copies are dropped without a message. A recall can be answered late (up to a
+run's recall delay), which keeps a tracker busy.
+
+The bench grants its response and invalidation credits, one per cycle, once a
+link's first request credit shows that the cluster's ports are open. Credits
+given while the cluster clears its arrays would be lost, and the specification
+leaves open when the cluster starts to count them.
+
+The memory agent grants up to 8 request credits once ``rst_mem_n`` is high,
+answers reads with four beats of the version memory holds when it takes the
+read, applies a write when its fourth beat arrives, and acknowledges it with one
+flit. Latency is drawn for each request from the run's range, and answers leave
+in the order they fall due. A memory-domain reset empties the agent's queues
+and drops a write packet that is not whole, but keeps memory's contents.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - plusargs
+     - what the run does
+   * - ``+test=workload``
+     - Warms the cache with eight lines for each core, then offers a hitting
+       read on each link every four cycles, with the two links four slices
+       apart (the sustained workload of the :doc:`specification`). Prints
+       ``FIGURE hit_beats_per_link_cycle`` over a window of 1,000 cycles, the
+       smaller of the two links, and fails below 1.0. The window's ends are
+       printed as ``workload_window_start_ns`` and ``workload_window_end_ns``
+       for the power figure. Then it offers a read on each link in every cycle
+       for 300 cycles to fill every queue.
+   * - ``+test=latency``
+     - 48 uncontended hits one at a time: shared reads by the same core and by
+       a second core, and reads for ownership by the only sharer. Prints
+       ``FIGURE hit_latency_cycles`` (the largest) and fails above 9. No other
+       run prints it.
+   * - ``+test=coherent``
+     - 3,000 cycles of random coherent traffic from all cores on shared lines
+       crowded into a few directory and cache sets, with late recall answers
+       and slow response and invalidation credits.
+   * - ``+test=noncoherent``
+     - Range entries for owners on both links, set from the other link over
+       lines that other cores hold, private traffic inside them, writebacks and
+       clearing, reads by other cores afterwards, reuse of an entry by an owner
+       whose next requests follow the range write at once, and a refused size
+       code.
+   * - ``+test=victims``
+     - Eight owners in one directory set, 16 misses at once on one slice with
+       slow memory, several misses on one line, then random traffic on crowded
+       sets.
+   * - ``+test=resize``
+     - Resizes from 1,024 to 256 entries and back, to 512, the same size again,
+       and two size packets from both links in one cycle, all under traffic,
+       with a capacity check at 256 entries.
+   * - ``+test=reset_core``
+     - Cases ``dr18_first_cycle``, ``dr8_double_reset`` and
+       ``dr17_write_in_flight``, then traffic.
+   * - ``+test=reset_mem``
+     - A memory-domain reset in mid-traffic while a memory write is out, an
+       access in the first cycle after it, then case ``dr7_dirty_victim``.
+   * - ``+test=directed``
+     - The other cases of the design review, in order.
+   * - ``+test=protocol``
+     - The thirteen counterexamples of the :doc:`protocol_models`, each as
+       the sequence given there, under the same names.
+   * - ``+test=random +seed=N``
+     - Random latencies, credit rates, recall delays and mix, a resize and a
+       range for one core, all drawn from the seed.
+
+.. list-table:: Directed cases
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - case
+     - finding
+     - sequence
+   * - ``dr1_recall_writeback``
+     - DR-1
+     - Core 3's dirty writeback and core 9's read of the line, at offsets of -4
+       to 4 cycles.
+   * - ``dr1_nc_writeback_clear``
+     - DR-1
+     - A private writeback answered, the range cleared, and core 9's read at
+       once.
+   * - ``dr2_recall_before_fill``
+     - DR-2
+     - Core 3's ownership fill held back on link 0 while core 12's read recalls
+       the line, then the same race at four offsets without holding.
+   * - ``dr2_dropped_shared``
+     - DR-2
+     - Invalidation of a silently dropped copy, also while that core asks for
+       ownership itself.
+   * - ``dr3_out_of_order``
+     - DR-3
+     - A miss on slice 1 and then a hit on slice 2 from core 2. The hit must be
+       answered first.
+   * - ``dr4_victim_held``
+     - DR-4
+     - At 256 entries, new lines allocated in a full set while recalls are
+       answered up to 150 cycles late, with hits between them.
+   * - ``dr5_trackers_full``, ``dr5_same_line``
+     - DR-5
+     - 16 misses at once on slice 5, and four requests for one missing line
+       among eight other misses.
+   * - ``dr6_resize_down``, ``dr6_resize_up``
+     - DR-6
+     - An owned line in a set that moves, read by another core 0 to 3 cycles
+       after the size packet.
+   * - ``dr7_dirty_victim``
+     - DR-7
+     - ``rst_mem_n`` while a dirty victim's write packet is arriving, then
+       every line read back.
+   * - ``dr8_double_reset``
+     - DR-8
+     - Two core-domain resets while memory answers old misses after 200 to 300
+       cycles, then new misses on the same trackers.
+   * - ``dr9_same_set``
+     - DR-9
+     - Two allocations in one directory set 1, 2 and 3 cycles apart, from two
+       links and from one, then ownership requests that must invalidate both
+       readers.
+   * - ``dr13_range_purge``
+     - DR-13
+     - A range for core 3 over a line owned by core 9, core 3's private read of
+       core 9's data, and the line handed back.
+   * - ``dr14_upgrade_recall``
+     - DR-14
+     - Core 3 upgrades a shared copy, its fill is held back, and a shared read
+       or a read for ownership recalls the line first.
+   * - ``dr15_inv_before_fill``
+     - DR-15
+     - Core 4's shared fill held back while core 7 takes ownership. The fill
+       is used once.
+   * - ``dr16_clean_owned``
+     - DR-16
+     - A clean writeback by core 3 meets core 12's request, and core 3 asks
+       again as soon as its writeback is answered.
+   * - ``dr17_write_in_flight``
+     - DR-17
+     - ``rst_core_n`` on a write packet's first beats, or while its answer is
+       pending, three times.
+   * - ``dr18_first_cycle``
+     - DR-18
+     - ``rst_core_n`` while a writeback or dirty answer is part-way through its
+       flits, with response and invalidation depths of 2 and 1 afterwards, and
+       a request on each link in the first cycle it holds a credit.
+
+The cases of ``+test=protocol`` follow the steps of the
+:doc:`protocol_models` literally, with core 0 and core 1 on link 0 and core 8
+on link 1. Where a step delays a core's responses, the bench holds that link's
+response credits until the cluster has spent its own. Where it holds an
+acknowledge, the core's answers wait in its agent. A case whose race depends on
+timing fails when the race does not happen, so that a change of timing cannot
+turn it into a test of nothing. The same holds for ``dr2_recall_before_fill``,
+``dr3_out_of_order``, ``dr14_upgrade_recall`` and ``dr15_inv_before_fill``.
+
+Running the bench
+-----------------
+
+The sign-off command builds the bench with Verilator (``--binary --timing``)
+and runs each entry of the design's bench list from the project's root, with
+``+period_ns`` for ``clk_core`` added last. ``clk_mem`` always runs at 1.25 ns, starting at a phase that the seed picks.
+A run passes when its last line is ``BENCH PASS``. To run one by hand, build the
+same way with ``tb`` and ``tests/cases`` on the include path and call the
+binary with the plusargs of the table.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+   :widths: 25 75
+
+   * - plusarg
+     - effect
+   * - ``+test=NAME``
+     - the run, default ``random``
+   * - ``+seed=N``
+     - seed of every random choice, default 1
+   * - ``+case=NAME``
+     - in ``directed``, ``protocol``, ``reset_core`` and ``reset_mem``, runs
+       that case alone (``mid_traffic`` names the first part of
+       ``reset_mem``)
+   * - ``+trace``
+     - prints every flit on the core and memory links
+   * - ``+period_ns=T``
+     - ``clk_core`` period, default 1.111
+   * - ``+watchdog_us=T``
+     - watchdog, default 400
+
+Results
+-------
+
+Against the RTL of the first landing, eleven of the twelve runs pass, and all
+twelve take about 6 s of simulation together. Line coverage over all runs is
+98%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - figure or run
+     - result
+     - limit
+   * - ``hit_latency_cycles``
+     - 8
+     - at most 9
+   * - ``hit_beats_per_link_cycle``
+     - 1.000
+     - at least 1.0
+   * - ``+test=reset_mem``
+     - fails in both parts
+     - see below
+   * - other runs
+     - pass
+     -
+
+The failures follow a memory-domain reset. In ``dr7_dirty_victim``
+(``+test=reset_mem +case=dr7_dirty_victim``) the first memory write of the run,
+line ``28c0aa`` with id 0x20, has sent one beat when ``rst_mem_n`` falls for 5
+``clk_mem`` cycles. After the reset the cluster grants its 8 response credits
+and holds 8 request credits, but sends no memory request again, and the
+writebacks that wait on the line are never answered. In the mid-traffic part
+(``+case=mid_traffic``) memory writes are sent again after the reset, but a
+request on a line whose tracker had memory work pending at the reset is never
+answered. Without the reset the same traffic passes.
+
+The mutants check has not run to a result. With no mutant on, ``+test=coherent``
+fails on the design as that check reads it (a stale read after about 1,600
+cycles), while the same run passes on the RTL in Verilator, from random and
+all-ones starts, and on the RTL after a plain read, flattening and technology
+mapping in Yosys. Gate-level runs wait for the first netlist.
