@@ -1,0 +1,67 @@
+# Cluster top with eight slice partitions
+include = "signoff/anchoveta_dir.limits.toml"
+design = "design.json"
+patience = 4
+
+# Slice timing views: the routed ones by default, the placed ones for early runs
+[vars]
+slice_views = "dir_slice"
+
+[files]
+synth = "build/anchoveta_dir/synth.v"
+def = "build/anchoveta_dir/final.def"
+gds = "build/anchoveta_dir/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/anchoveta_dir_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/anchoveta_dir_shift.sdc"]
+
+# Scan ports in functional operation, where scan_en is held low
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Slice partition, hardened
+[[macro]]
+name = "dir_slice"
+lef = "build/dir_slice/dir_slice.lef"
+gds = "build/dir_slice/final.gds"
+lib = { slow = "build/dir_slice/${slice_views}_slow.lib", typical = "build/dir_slice/${slice_views}_typical.lib", fast = "build/dir_slice/${slice_views}_fast.lib" }
+
+# Macros inside the slices, with the project's plain-write models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mem_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the layout flow"
+
+# Activity for power from the sustained workload's measured window
+[power]
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
