@@ -3,9 +3,16 @@ Design review
 
 Each row is a case that breaks the plan when it is worked through step by step,
 with its severity, the fix now in the :doc:`specification` and the test or run
-that covers it. The testbench, the protocol models and the flow checks have not
-run yet, so the last column is planned throughout. A directed case is named
-after its row.
+that covers it. The first two tables are the reviews of the plan. The third
+holds cases that the protocol models and the RTL brought up later, in the same
+form.
+
+Directed cases are named after their row and run in ``+test=directed``,
+``+test=reset_core`` or ``+test=reset_mem``. The counterexamples of the
+:doc:`protocol_models` run under their own names in ``+test=protocol``, and a
+model check is named with the broken variant that fails it. The
+:doc:`verification` document describes the runs. Every run named here passes
+on the current RTL unless its row says otherwise.
 
 .. list-table:: First review
    :header-rows: 1
@@ -15,7 +22,7 @@ after its row.
      - failing case
      - severity
      - fix
-     - covered by (planned)
+     - covered by
    * - DR-1
      - Core 3 owns X and sends its writeback, but core 9's read of X reaches the
        slice first. The slice recalls X, core 3 no longer holds it and answers
@@ -25,8 +32,9 @@ after its row.
        buffer until then and answers a recall from it dirty. The slice drops a
        coherent writeback from a core that is no longer the owner, and the
        runtime waits for the answers before it clears a range.
-     - message model, ``+test=directed``, cases ``dr1_recall_writeback`` and
-       ``dr1_nc_writeback_clear``
+     - ``messages-collide`` (``NO_WRITEBACK_BUFFER``), cases
+       ``dr1_recall_writeback``, ``dr1_nc_writeback_clear`` and
+       ``recall_crosses_writeback``
    * - DR-2
      - A read for ownership sets M (3) in cycle 5, and a recall of the line
        reaches core 3 before its data. With one kind of invalidation, answering
@@ -35,15 +43,17 @@ after its row.
      - high
      - INV carries a kind, invalidate a shared copy or recall an owned line. A
        core answers a recall after its pending ownership fill.
-     - message model, ``+test=directed``, cases ``dr2_recall_before_fill`` and
-       ``dr2_dropped_shared``
+     - ``messages-collide`` (``ONE_KIND_AT_ONCE``, ``ONE_KIND_WAIT``), cases
+       ``dr2_recall_before_fill``, ``dr2_dropped_shared``,
+       ``recall_before_ownership_fill`` and
+       ``shared_invalidation_during_upgrade``
    * - DR-3
      - Core 2 reads X from a busy slice and then Y from an idle one. Y's beats
        arrive first and are taken as X's.
      - high
      - A 4-bit request tag on REQ, returned on every RSP flit.
-     - the scoreboard matches by core and tag in all runs, and
-       ``+test=directed``, case ``dr3_out_of_order``
+     - the scoreboard matches by core and tag in every run, and case
+       ``dr3_out_of_order``
    * - DR-4
      - At 256 entries a tracker recalls W in way 0, two hits move the
        pseudo-LRU to way 0, and a new coherent read evicts way 0. W ends dirty
@@ -52,7 +62,8 @@ after its row.
      - Trackers record the set and way they hold, victim choice skips held
        ways, a set with all ways held replays the request, and the walker comes
        back to held entries.
-     - pipeline model, ``+test=directed``, case ``dr4_victim_held``
+     - ``messages-victim`` and ``pipeline-resize`` (``VICTIM_NOT_SKIPPED``),
+       cases ``dr4_victim_held`` and ``victim_skips_held_way``
    * - DR-5
      - With all trackers busy a ninth miss waits in cycle 4 and blocks the
        fills that would free a tracker. A second miss on a held line does the
@@ -60,17 +71,18 @@ after its row.
      - high
      - A request that cannot go on leaves the pipeline and is replayed from its
        queue entry. Tracker operations and walker steps win arbitration.
-     - pipeline model deadlock check, ``+test=directed``, cases
-       ``dr5_trackers_full`` (``TRACKERS`` + 1 misses) and ``dr5_same_line``
+     - ``pipeline-ways`` (``HOLD_IN_PIPELINE``, ``REQUESTS_FIRST``), cases
+       ``dr5_trackers_full`` (16 misses on one slice),
+       ``dr5_same_line`` and ``miss_behind_held_line``
    * - DR-6
      - At 1,024 entries line L is M at core 3 in set 133. The size drops to
        256, and before the walker reaches set 133 core 12 reads L, allocates a
        new entry in set 5 and gets stale data.
      - high
-     - Coherent requests are replayed while the slice's walker runs, and no
-       size packet is taken before the last one is answered.
-     - message model with a resize, ``+test=directed``, cases
-       ``dr6_resize_down`` and ``dr6_resize_up`` in mid-traffic
+     - Coherent requests wait while the slice's walker runs, and no size
+       packet is taken before the last one is answered.
+     - ``messages-resize`` (``NO_RESIZE_REPLAY``), ``+test=resize``, cases
+       ``dr6_resize_down``, ``dr6_resize_up`` and ``resize_with_traffic``
    * - DR-7
      - A dirty victim's beats are in the clock-crossing FIFO when ``rst_mem_n``
        is asserted. The FIFO is emptied, the write is lost without a report,
@@ -79,8 +91,10 @@ after its row.
      - Memory acknowledges writes, each memory request stays in its tracker
        until it is answered, and the slices send each unanswered request again
        after the restart pulse.
-     - ``+test=reset_mem`` with dirty victims in flight, checked against the
-       reference model
+     - case ``dr7_dirty_victim`` in ``+test=reset_mem``, checked against the
+       reference model. **Fails** on the current RTL, with the mid-traffic part
+       of the same run. No memory request is sent again after the reset, and
+       the fix is in progress.
    * - DR-8
      - A slow read carries epoch 0, ``rst_core_n`` pulses twice, and a new miss
        reuses the tracker with epoch 0, so the old response fills the new line.
@@ -88,30 +102,36 @@ after its row.
      - The memory side counts requests in flight and drops responses after a
        core-domain reset until the count is zero. The core ports stay closed
        until then.
-     - ``+test=reset_core``, case ``dr8_double_reset`` with a slow memory
+     - case ``dr8_double_reset`` with a slow memory
    * - DR-9
      - A allocates X in set s and writes in its cycle 5, and C reads set s in
        the same cycle. C either misses X's entry and overwrites it, or loses its
        read.
      - high
-     - No lookup issues in a cycle in which an update writes, and the next
-       operation takes the update from the bypass.
-     - pipeline model, ``+test=directed``, case ``dr9_same_set`` at spacings of
-       one, two and three cycles
+     - No operation issues in a cycle in which an update writes. Requests and
+       tracker operations are at least three cycles apart, so each reads the
+       arrays after the write before it, and a walker step right behind a write
+       takes it from stage 5 (see DR-20).
+     - ``pipeline-ways`` (``NO_WRITE_SLOT``, ``NO_BYPASS``), the assertion
+       ``data_ops_spaced`` in every run, cases ``dr9_same_set`` and
+       ``same_set_spacing``
    * - DR-10
      - The shipped SRAM models OR each write into the old word, so a sharer
        vector written from 0x0003 to 0x0004 reads back 0x0007.
      - high
      - The project's own plain-write models of the three macros, with
        ``rd_out`` unknown after a write or with ``ce_in`` low.
-     - wrapper test of write, overwrite and read-back on each macro model
+     - the SRAM model test of write, overwrite, neighbouring word and read
+       after write on each model, run by hand
    * - DR-11
      - A slice has 1,664 SRAM inputs that need hold buffers, and repair grows
        the cells by 8 to 24%, which takes a 185 x 215 um slice past 53%.
      - medium
-     - An outline of 190 x 220 um, sized for 53% after placement with hold
-       buffers and growth.
-     - utilization check on each placed and routed slice
+     - An outline of 199.04 x 216.00 um, sized for 53% after placement with
+       hold buffers and 12% growth.
+     - the floorplan check in CI, and the trial placement run at 51.3%
+       (53.4% projected with hold buffers and repair). Not yet measured after
+       routing.
    * - DR-12
      - The north row reaches the north edge under the link pins, so no top cell
        lies near them, and a 12 um channel holds about 770 tracks against about
@@ -121,8 +141,9 @@ after its row.
        cross the two middle slices on M7 only, and the port budget counts the
        220 um run. The ``clk_mem`` port allowance is 652 ps less
        clock-to-output.
-     - port timing at the slow corner in the base and in the late-change
-       revision
+     - port-path timing at the trial placement, estimated with ideal clocks.
+       Core ports keep 152 ps of output and 192 ps of input slack, memory
+       ports 410 ps or more. The late-change revision has not run.
 
 .. list-table:: Second review
    :header-rows: 1
@@ -132,7 +153,7 @@ after its row.
      - failing case
      - severity
      - fix
-     - covered by (planned)
+     - covered by
    * - DR-13
      - Core 9 holds X in M from before a task. The runtime sets a range with
        owner 3 that covers X, and core 3's non-coherent read of X returns the
@@ -141,9 +162,10 @@ after its row.
      - A range write that sets an entry valid starts every slice's walker to
        back-invalidate the directory entries inside the range, and is answered
        when all slices finish. Meanwhile the link's later requests are held and
-       coherent requests are replayed.
-     - message model with a range entry, ``+test=directed``, case
-       ``dr13_range_purge``
+       coherent requests wait.
+     - ``messages-range`` (``RANGE_WITHOUT_WALK``, ``RANGE_NOT_HELD``), cases
+       ``dr13_range_purge``, ``range_over_owned_line`` and
+       ``request_behind_range_write``
    * - DR-14
      - Core 3 holds X shared and asks for ownership. Core 9's read for
        ownership recalls X from core 3 before the fill arrives, core 3 answers
@@ -153,14 +175,17 @@ after its row.
      - With an ownership request pending, a core answers a recall only after
        that fill, even when it holds a shared copy. It never requests a line
        that is in its writeback buffer.
-     - message model, ``+test=directed``, case ``dr14_upgrade_recall``
+     - ``messages-collide`` (``ONE_KIND_AT_ONCE``, ``REQUEST_IN_BUFFER``),
+       cases ``dr14_upgrade_recall``, ``recall_before_ownership_fill`` and
+       ``request_waits_for_writeback``
    * - DR-15
      - Core 4's shared read of X is taken, and core 7's read for ownership
        invalidates core 4 before the fill arrives. Core 4 acknowledges, then
        keeps the fill as a copy that no later invalidation reaches.
      - high
      - The core uses such a fill for the one read and does not keep the line.
-     - message model, ``+test=directed``, case ``dr15_inv_before_fill``
+     - ``messages-collide`` (``KEEP_STALE_FILL``), cases
+       ``dr15_inv_before_fill`` and ``shared_invalidation_before_fill``
    * - DR-16
      - Core 2 drops a clean owned line without a message. Its next read for
        ownership finds M (2), the slice recalls the line from core 2, and core 2
@@ -168,17 +193,17 @@ after its row.
      - high
      - Every owned line, clean or dirty, leaves by a writeback, and the core
        sends no new request for it until the writeback is answered.
-     - message model deadlock check, ``+test=directed``, case
-       ``dr16_clean_owned``
+     - ``messages-collide`` (``SILENT_CLEAN_DROP``), cases
+       ``dr16_clean_owned`` and ``clean_owned_line_written_back``
    * - DR-17
      - ``rst_core_n`` is asserted while a dirty victim's write is half sent on
        the memory link. The fabric waits for the rest of the packet, the count
        of requests in flight never reaches zero, and the core ports never open.
      - high
-     - A write goes onto the memory link only once the ``clk_mem`` side holds
-       the whole packet in storage that a core-domain reset does not touch.
-       Incomplete packets are discarded at a core-domain reset.
-     - ``+test=reset_core``, case ``dr17_write_in_flight``
+     - A write goes onto the memory link only once its four beats are in the
+       request FIFO, whose ``clk_core`` side a core-domain reset does not
+       touch. A partial packet is dropped during the drain.
+     - case ``dr17_write_in_flight``
    * - DR-18
      - After a core-domain reset alone the mesh stops keep their old credits and
        the cores keep lines that the new directory does not know. The cores can
@@ -187,5 +212,52 @@ after its row.
      - Cores and mesh stops on both links are reset with ``rst_core_n``. Every
        sender starts with zero credits and each receiver grants its full depth
        once ready, the cluster after its array clear.
-     - ``+test=reset_core``, case ``dr18_first_cycle``, and the four-state
-       reset simulation
+     - case ``dr18_first_cycle``, and the four-state reset simulation of the
+       RTL
+
+.. list-table:: Cases found by the models and the RTL
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - Core 8 owns X dirty, and X becomes a directory victim whose recall is
+       still unanswered. Core 0 sets a range over X. The purge finds no entry
+       for X, the range write is answered, and core 0's non-coherent read
+       returns the cache's old data before core 8's data arrive.
+     - high
+     - A walk ends only after a pass that finds no held entry in its range,
+       and once no directory victim of the slice is busy, including victims
+       started before the walk.
+     - ``messages-range`` (``RANGE_IGNORES_VICTIMS``), case
+       ``range_waits_for_victim``
+   * - DR-20
+     - Two hits in different ways issue one cycle apart. Each reads its beats
+       in its own cycles 5 to 8, so beats of both lines reach the one
+       way-select multiplexer and response port in the same cycles.
+     - medium
+     - Requests and tracker operations reserve the whole data array and issue
+       at least three cycles apart, four after one that moves a line. A
+       same-set request never issues in the next cycle, and reads the arrays
+       after the write before it. Only walker steps keep a bypass from stage 5.
+       This meets the requirements' next-cycle visibility of directory updates
+       by never issuing a request that could miss it, not by the plan's bypass.
+     - ``pipeline-ways``, whose issue rule allows every pattern of the RTL, the
+       assertion ``data_ops_spaced`` in every run, cases ``dr9_same_set`` and
+       ``same_set_spacing``
+   * - DR-21
+     - Core 0 reads four lines of one slice (512 bytes apart) back to back, and
+       all hit. The slice holds four response credits, one line, and each comes
+       back four cycles after its beat leaves, so it sends one line every ten
+       cycles. Core 0 gets 0.4 beats per cycle instead of 1.
+     - medium
+     - Open. The requirement's rate holds when each link's requests spread over
+       the slices, as consecutive lines do. A second line of buffer for each
+       slice would cost about 4,500 registers in a top already at twice its
+       size estimate.
+     - not covered. ``+test=workload`` spreads its reads over the slices and
+       measures 1.000.

@@ -2,11 +2,11 @@ Integration notes
 =================
 
 Anchoveta-DIR is one of the eight cluster blocks of the chip. Each block is a
-hard macro of 870 x 570 um with its pins on the north, east and west edges, a
-40 x 40 um keep-out at its south-east corner for the chip's thermal sensor and
-process monitor, and two clocks. These notes give what chip integration must
-provide around it and what it receives. The behaviour at the ports is specified
-in the :doc:`interface` document.
+hard macro of 905.85 x 574.56 um with its pins on the north, east and west
+edges, a 40 x 40 um keep-out at its south-east corner for the chip's thermal
+sensor and process monitor, and two clocks. These notes give what chip
+integration must provide around it and what it receives. The behaviour at the
+ports is specified in the :doc:`interface` document.
 
 Pins
 ----
@@ -21,29 +21,30 @@ Pins
      - layer
    * - north
      - ``core0_*`` (link 0, cores 0 to 7)
-     - x 202 to 392
+     - x 216.98 to 408.02
      - M7
    * - north
      - ``core1_*`` (link 1, cores 8 to 15)
-     - x 404 to 594
+     - x 427.79 to 618.83
      - M7
    * - east
      - ``mem_*``
-     - y 220 to 350
+     - y 222.16 to 352.40
      - M4 and M6
    * - west
      - ``clk_core``, ``clk_mem``, ``rst_core_n``, ``rst_mem_n``, ``scan_en``,
        ``scan_in[19:0]``, ``scan_out[19:0]``
-     - y 220 to 350
+     - y 222.16 to 352.40
      - M4 and M6
    * - south
      - none in the base revision, ``mem_*`` after the late change
-     - x 800 to 830
+     - x 833.65 to 865.85
      - M5 and M7
 
-The keep-out at x 830 to 870 and y 0 to 40 holds no cells and no routing on M1
-to M7. Only the supply straps on M8 and M9 cross it. The block's signals use M7
-and below and its grid takes M8 and M9, so no chip signal can cross the block.
+The keep-out at x 865.85 to 905.85 and y 0 to 40 holds no cells and no routing
+on M1 to M7. Only the supply straps on M8 and M9 cross it. The block's signals
+use M7 and below and its grid takes M8 and M9, so no chip signal can cross the
+block.
 
 Each port's budget counts from the mean clock arrival at the block's port
 registers, which the block's timing model gives. Your side of a core-link port
@@ -61,10 +62,11 @@ at 100 MHz.
 
 Both resets are active low and may be asserted asynchronously. The block
 releases each one through its own synchronizer. You must keep each clock
-running while its reset is asserted and hold each reset for at least 4 cycles
+running while its reset is asserted and hold each reset for at least 2 cycles
 of its clock, because the block's registers take their reset values at clock
-edges. Either reset may be used alone. The :doc:`specification` states what
-each one does under *Clocks and resets*.
+edges from the synchronized reset, and the ``clk_mem`` side must sample a
+core-domain reset. Either reset may be used alone. The :doc:`specification`
+states what each one does under *Clocks and resets*.
 
 Two resets outside the block must follow the block's own:
 
@@ -87,7 +89,10 @@ of cores and mesh stops. The block relies on them for single ownership and for
 freedom from deadlock, and it cannot detect a core that breaks one. The core
 side grants at most 16 credits on ``coreN_rsp_credit`` and
 ``coreN_inv_credit``, and must accept each response and invalidation for which
-it granted a credit.
+it granted a credit. The block counts these credits only from the second cycle
+after ``rst_core_n`` rises. The simplest safe rule for the core side is to grant
+them once the link's first request credit has arrived (see the
+:doc:`interface` document under *Channels and credits*).
 
 The task runtime writes and clears ranges, and sets the directory size, with
 configuration packets on the core links. It waits for the answer to each
@@ -110,7 +115,9 @@ The block has 20 scan chains on its west edge, with ``scan_en`` selecting shift.
 During shift you must hold ``rst_core_n`` and ``rst_mem_n`` high and run both
 clocks at 100 MHz. Each scan flop inverts its data, so a chain of odd length
 returns its input inverted. The chain lengths are fixed by scan stitching and
-can be read from the netlist.
+can be read from the netlist. In functional operation you must hold
+``scan_en`` low and leave ``scan_out`` unsampled. The block's functional timing
+relies on both, because it times the scan ports at the shift rate.
 
 Power
 -----
@@ -131,7 +138,8 @@ Late change
 The chip floorplan revision is planned for. It lengthens the mesh links, so
 your side of each core-link port may take 555 ps instead of 445 ps. It moves
 the memory fabric stop, so the ``mem_*`` pins move to the south edge between
-x 800 and 830 um, west of the keep-out, with their budget unchanged at 560 ps.
+x 833.65 and 865.85 um, west of the keep-out, with their budget unchanged at
+560 ps.
 The block is delivered again as the revision ``anchoveta_dir_eco``, made by ECO
 on the routed base. The slices, the outline and the clock tree are unchanged,
 so the clock insertion delay in the timing model stays the same.

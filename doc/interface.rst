@@ -16,6 +16,14 @@ each flit. After either reset every sender holds zero credits. Each receiver
 grants its full depth, one credit per cycle, once the logic behind it is ready.
 No sender is ever granted more than 16 credits.
 
+The cluster counts the credits that the cores grant on ``coreN_rsp_credit`` and
+``coreN_inv_credit`` from the second ``clk_core`` cycle after the one in which
+``rst_core_n`` rises (the third if its synchronizer resolves late). Credits
+given earlier are lost. A core side that starts to grant them once the link's
+first ``coreN_req_credit`` has arrived, as the testbench does, is always safe.
+The cluster counts ``mem_req_credit`` in the same way after ``rst_mem_n``
+rises, on ``clk_mem``.
+
 Packets of several flits are sent in consecutive flits of their channel and are
 never interleaved with another packet on that channel. The flits need not be in
 consecutive cycles.
@@ -100,7 +108,7 @@ All core-side ports are on ``clk_core`` and the memory-side ports on
    * - ``coreN_inv_mask``
      - out
      - 8
-     - cores of this link that must answer, bit i is core 8N+i
+     - cores of this link that must answer, bit i is core 8N+i, never zero
    * - ``coreN_inv_txn``
      - out
      - 7
@@ -260,13 +268,14 @@ Packets
 
 A read or writeback whose line lies in a valid entry's [start line, end line]
 and whose core equals that entry's owner is non-coherent. It bypasses the
-directory. A range write that sets an entry valid first back-invalidates every
+directory. A range write is in force from the cycle after the cluster takes
+it. A range write that sets an entry valid also back-invalidates every
 directory entry of a line inside the range in all slices, and is answered once
-all slices are done. Until then, later requests on the link that sent it are
-held, and coherent requests from either link are replayed inside the slices.
-A range write that clears an entry, and a size packet of the size already in
-force, are answered without a walk. The cluster handles one configuration
-packet at a time.
+all slices are done and no directory victim of any slice is still
+outstanding. Until then, later requests on the link that sent it are held, and
+coherent requests from either link wait inside the slices. A range write that
+clears an entry, and a size packet of the size already in force, are answered
+without a walk. The cluster handles one configuration packet at a time.
 
 Rules for the cores
 -------------------
@@ -310,7 +319,8 @@ rises once the tag and directory arrays are cleared after reset.
      - ``reqN_valid``, ``reqN_opcode[2:0]``, ``reqN_core``, ``reqN_tag``,
        ``reqN_addr[43:9]``, ``reqN_data``, ``reqN_credit`` (out)
      - opcode 0 shared read, 1 read for ownership, 2 writeback, 4
-       non-coherent read, 6 non-coherent writeback
+       non-coherent read, 6 non-coherent writeback. A writeback is taken once
+       all four flits are in the slice
    * - acknowledges, per link
      - ``ackN_valid``, ``ackN_core``, ``ackN_tracker``, ``ackN_dirty``,
        ``ackN_data``
@@ -333,20 +343,23 @@ rises once the tag and directory arrays are cleared after reset.
    * - walks
      - ``walk_start``, ``walk_resize``, ``walk_size``, ``walk_first[43:6]``,
        ``walk_last[43:6]``, ``walk_done`` (out)
-     - ``walk_start`` is a one-cycle pulse, ``walk_done`` one pulse per walk
+     - ``walk_start`` is a one-cycle pulse. Every slice answers each one with
+       exactly one pulse on ``walk_done``, sent only when no directory victim
+       of the slice is outstanding
 
 Memory restart pulse
 --------------------
 
 When the top's memory side comes out of a memory-domain reset, the top gives
-every slice one cycle of ``mrsp_valid`` = 1 with ``mrsp_write`` = 1,
-``mrsp_tracker`` = 15 and ``mrsp_data`` = 0. No tracker has the number 15, so
-the slice takes this as the restart and not as a write acknowledge. On the pulse
-the slice sets its ``mreq_`` credits to zero, empties its memory request queue,
-drops the partial read data in its trackers, and sends again every memory
-request whose response has not arrived, in any order. It sends nothing on
-``mreq_`` until the top grants new credits, which it does 64 cycles after the
-pulse.
+every slice one cycle of ``mrsp_valid`` = 1 with ``mrsp_write`` = 1 and
+``mrsp_tracker`` = 15, in cycle p at the slice's pins. ``mrsp_data`` carries no
+meaning. No tracker has the number 15, so the slice takes this as the restart
+and not as a write acknowledge. On the pulse the slice sets its ``mreq_``
+credits to zero, abandons a write packet that it has partly sent, drops the
+partial read data in its trackers, and sends again, whole and in any order,
+every memory request whose response has not arrived. The top drops every
+``mreq_`` flit that reaches it up to cycle p + 1, takes them again from cycle
+p + 2, and grants the slice its credit again.
 
 Credits inside the cluster
 --------------------------
@@ -366,19 +379,19 @@ Credits inside the cluster
      - the cycle after ``ready`` rises
    * - ``rsp_``
      - slice
-     - top response merge
-     - 4 flits
-     - the end of the top's reset
+     - top response buffer
+     - 4 flits, one line
+     - the opening of the core ports
    * - ``inv_``
      - slice
-     - top invalidation merge
-     - 2 messages
-     - the end of the top's reset
+     - top invalidation buffer
+     - 1 message
+     - the opening of the core ports
    * - ``mreq_``
      - slice
-     - top memory chain
-     - 2 flits
-     - the end of the top's reset, and 64 cycles after each restart pulse
+     - top memory slot
+     - 1 flit
+     - the opening of the core ports, and again after each restart pulse
 
 Timing at the ports
 -------------------
@@ -400,7 +413,7 @@ and are given as ranges.
      - case
    * - ``coreN_req_valid``
      - ``coreN_req_credit``
-     - 2
+     - 3
      - the flit leaves the request FIFO at once
    * - ``coreN_req_valid``
      - ``coreN_rsp_valid``, first beat
@@ -408,15 +421,15 @@ and are given as ranges.
      - an uncontended read hit
    * - ``coreN_req_valid``, last writeback flit
      - ``coreN_rsp_valid``, writeback done
-     - 8
+     - 9
      - the slice takes the writeback at once
    * - ``coreN_req_valid``
      - ``coreN_inv_valid``
-     - 7
+     - 8
      - a request that starts a recall or invalidation
    * - ``coreN_req_valid``
      - ``coreN_rsp_valid``, configuration done
-     - 4
+     - 3
      - a packet answered without a walk
    * - ``coreN_req_valid``
      - ``coreN_rsp_valid``, configuration done
@@ -429,23 +442,23 @@ and are given as ranges.
        to the port
    * - ``coreN_ack_valid``
      - ``coreN_ack_credit``
-     - 2
+     - 3
      - always
    * - ``coreN_ack_valid``, last flit
      - ``coreN_rsp_valid``, first beat
-     - 9
+     - 8
      - the acknowledge that completes a recall or invalidation
    * - ``coreN_rsp_credit``
      - ``coreN_rsp_valid``
-     - 2
+     - 3
      - a response waiting for the credit
    * - ``coreN_inv_credit``
      - ``coreN_inv_valid``
-     - 2
+     - 3
      - an invalidation waiting for the credit
    * - ``mem_req_credit``
      - ``mem_req_valid``
-     - 2 of ``clk_mem``
+     - 3 of ``clk_mem``
      - a request waiting for the credit
    * - ``mem_rsp_valid``
      - ``mem_rsp_credit``
@@ -457,7 +470,7 @@ and are given as ranges.
      - read data that completes a miss
    * - ``rst_core_n`` rising
      - ``coreN_req_credit``, ``coreN_ack_credit``
-     - 262 to 263
+     - 260 to 261
      - no memory response outstanding at the reset
    * - ``rst_mem_n`` rising
      - ``mem_rsp_credit``
@@ -479,6 +492,10 @@ and are given as ranges.
      - ``reqN_credit``
      - 3
      - the request is taken at once
+   * - ``reqN_valid``, last writeback flit
+     - ``rsp_valid``, writeback done
+     - 6
+     - the writeback is taken at once
    * - ``reqN_valid``
      - ``inv_valid``
      - 4
@@ -495,8 +512,12 @@ and are given as ranges.
      - ``rsp_valid``, first beat
      - 6
      - read data that completes a miss
-   * - ``rsp_credit``, ``inv_credit``, ``mreq_credit``
-     - ``rsp_valid``, ``inv_valid``, ``mreq_valid``
+   * - ``rsp_credit``, the last one that a line or flit needs
+     - ``rsp_valid``
+     - 5 to 8
+     - an operation replayed for lack of response credits, retried at once
+   * - ``inv_credit``, ``mreq_credit``
+     - ``inv_valid``, ``mreq_valid``
      - 2
      - a flit waiting for the credit
    * - ``walk_start``
@@ -505,7 +526,7 @@ and are given as ranges.
      - one step every two cycles over 256 sets
    * - ``rst_core_n`` rising
      - ``ready``
-     - 257
+     - 256
      - always
 
 Every output of a domain shows no valid and no credit from the first clock edge
@@ -532,10 +553,14 @@ orders, and every response and invalidation agrees with that order.
        reads for ownership end with the second requester as owner after a
        recall from the first.
    * - A same-set request in the next cycle
-     - It sees the first request's update through the bypass and is not
-       delayed. A same-set request two cycles after an updating request waits
-       one cycle for the write slot, and one three cycles after it reads the
-       updated SRAM.
+     - A slice issues requests at least three cycles apart, four after one
+       that moves a line and eight after a writeback that evicts a dirty line.
+       The second request waits in its queue until then, reads the set that
+       the first one wrote, and is not replayed. Its response comes up to that
+       many cycles later than in an idle slice.
+   * - Hits to one slice back to back
+     - The slice sends one line every ten cycles, because the top grants it
+       the credits of one line. Hits spread over the slices are not slowed.
    * - Two requests of one link
      - Requests to one slice are taken in link order. Requests to different
        slices are free in order, and their responses can arrive in any order.
@@ -551,17 +576,22 @@ orders, and every response and invalidation agrees with that order.
        directory entry inside the range, the purge removes it before the range
        write is answered.
    * - A range write and a request on the other link
-     - The order is free. A request checked before the entry is written is
+     - The order is free. The entry is in force from the cycle after the
+       cluster takes the range write, and a request checked before then is
        handled under the old table. A coherent request that reaches a slice
        after that slice's purge is over keeps its directory entry, so the task
        runtime must not let other cores use a range while it sets it.
+   * - A range write and a directory victim of a line in the range
+     - The range write is answered only after the victim's invalidation has
+       been acknowledged and its dirty data written, also when the victim was
+       started before the range write.
    * - A range clear and non-coherent traffic of its owner
      - Requests checked before the clear stay non-coherent. The runtime waits
        for every writeback of the task to be answered before it clears the
        range.
    * - A resize and traffic
      - The new size is in force in a slice from its ``walk_start``. Coherent
-       requests are replayed in a slice until its walk is over, and
+       requests wait in a slice until its walk is over, and
        non-coherent requests go on. Entries that no longer index are
        back-invalidated before the packet is answered.
    * - A configuration packet while another one is handled
@@ -588,10 +618,10 @@ orders, and every response and invalidation agrees with that order.
        wrote the line.
    * - A core-domain reset alone
      - Every request outstanding at the reset is lost without a response, with
-       the cache, the directory and the range table. Writes that had reached
-       the ``clk_mem`` side whole are completed in memory. The core ports open
-       once the arrays are cleared and every memory response from before the
-       reset has been dropped.
+       the cache, the directory and the range table. Write packets that were
+       whole in the memory request FIFO are completed in memory, and a partial
+       one is dropped. The core ports open once the arrays are cleared and
+       every memory response from before the reset has been dropped.
    * - A memory-domain reset alone
      - No request is lost. Every memory request without a response is sent
        again after the restart pulse, and the core links go on throughout.

@@ -10,7 +10,7 @@ reaches memory over a third link on a separate clock. It is built in ASAP7 as
 the top ``anchoveta_dir``, which contains the shared logic, and eight placed
 copies of the hardened partition ``dir_slice``. It is designed for ``clk_core``
 at 900 MHz at the slow corner (SS, 0.63 V, 100 C) and ``clk_mem`` at 800 MHz,
-asynchronous to it. It holds 104 SRAMs and an estimated 223,000 cells.
+asynchronous to it. It holds 104 SRAMs.
 
 Each slice holds 32 KB of the shared cache (8 ways of 64-byte lines), its tags,
 and a sparse directory of 1,024 entries in 4 ways. A directory entry records
@@ -33,9 +33,10 @@ that no longer index instead of moving them, because a move needs a free way in
 the new set and a second array access, and the back-invalidation path already
 exists for directory victims.
 
-You will find the ports, packets and encodings in the :doc:`interface`
-document, which is the contract for the testbench and for the core side. This
-document gives the behaviour behind them and the derivation of the main sizes.
+You will find the ports, packets, encodings, credit depths and cycle counts in
+the :doc:`interface` document, which is the contract for the testbench and for
+the core side. This document gives the behaviour behind them and the
+derivation of the main sizes.
 
 .. list-table:: Units
    :header-rows: 1
@@ -46,60 +47,64 @@ document gives the behaviour behind them and the derivation of the main sizes.
      - function
    * - top
      - link ingress (one per link)
-     - REQ and ACK port registers, a request FIFO of 8 flits, an ACK FIFO of 8
-       flits and the credit return
+     - REQ and ACK port registers, a request FIFO of 8 flits and the credit
+       return. ACK flits go on at once, because the slices always take them.
    * - top
      - range table
-     - eight entries, checked at the head of each link's request FIFO
+     - eight entries, checked on the flit at the head of each link
    * - top
      - dispatch (one per link)
      - slice select from address bits 8:6, 4 request credits for each slice,
        the request broadcast, and the ACK broadcast by transaction tag
    * - top
      - response merge (one per link)
-     - line-granular round robin over the eight slices and the configuration
-       unit onto ``coreN_rsp_``
+     - a response buffer of one line (4 beats) for each slice, shared by both
+       links, and line-granular round robin over the slices and the
+       configuration unit onto ``coreN_rsp_``
    * - top
      - invalidation merge (one per link)
-     - takes the half of each slice's 16-bit sharer vector that belongs to its
-       link onto ``coreN_inv_``
+     - an invalidation buffer of one message for each slice, and the half of
+       its 16-bit sharer vector that belongs to the link onto ``coreN_inv_``
    * - top
      - configuration
      - range writes, directory size, walks and their answers
    * - top
      - memory bridge
-     - merge chain of slice memory requests by column, two asynchronous FIFOs,
-       the ``clk_mem`` side with its packet buffer and count of requests in
-       flight, and the ``mem_`` ports
+     - a one-flit slot for each slice, a merge chain of four column stages,
+       two asynchronous FIFOs, and the ``clk_mem`` side with its count of
+       requests in flight and the ``mem_`` ports
    * - top
      - reset control
-     - reset synchronizers, the drain after a core-domain reset and the restart
-       after a memory-domain reset
+     - reset synchronizers, and the opening of the core ports after the array
+       clear and the drain
    * - slice
      - ingress
-     - a request queue of 4 flits for each link, ACK and memory response inputs
+     - a request queue of 4 flits for each link, ACK and memory response
+       inputs
    * - slice
      - pipeline
-     - arbitration, tag and directory lookup with same-set bypass, victim
-       choice, write slot and replay
+     - arbitration, tag and directory lookup, victim choice, decision and
+       replay, the data array sequence
    * - slice
      - trackers
-     - ``TRACKERS`` entries (8 planned, 6 to 12 allowed), each with a line
-       buffer of four beats
+     - ``TRACKERS`` entries (6 in this design), each with a line buffer of
+       four beats
    * - slice
-     - response queue
-     - 8 beats
-   * - slice
-     - memory request queue
-     - one entry for each tracker
+     - output units
+     - response output register and credit count, invalidation output and
+       memory request output, each picking trackers in round robin
    * - slice
      - walker
      - directory resize and range purge
+   * - slice
+     - array clear
+     - writes every tag and directory set invalid after reset
 
-The trackers are most of the slice, so ``TRACKERS`` is set at the first
-synthesis to bring ``dir_slice`` nearest 26,000 cells. Clock gates (``ICGx*``
-behind a wrapper, test enable on ``scan_en``) are placed on the tracker line
-buffers, the FIFO storage and the range table.
+The trackers are most of the slice, so ``TRACKERS`` was set at the first
+synthesis to bring ``dir_slice`` nearest 26,000 cells (see `Size`_). Clock gates
+(``ICGx1`` behind a wrapper, test enable on ``scan_en``) are placed on the
+tracker line buffers, the FIFO storage, the memory slots and chain stages, and
+the range table.
 
 Targets
 -------
@@ -145,12 +150,14 @@ The testbench prints two figures. ``hit_latency_cycles`` is the largest count,
 over the uncontended hits of a run, of cycles from the request's flit at
 ``coreN_req_`` to its first beat at ``coreN_rsp_``. A hit is uncontended when it
 is a read that hits in the cache, needs no tracker, and meets no other
-operation in its slice or its response merge. ``hit_beats_per_link_cycle`` is
-measured over a window of the sustained workload, as the number of data beats
+operation in its slice or its response merge. Only ``+test=latency`` prints it,
+and it gives 8 on the RTL. ``hit_beats_per_link_cycle`` is measured by
+``+test=workload`` over a window of 1,000 cycles, as the number of data beats
 on ``coreN_rsp_`` divided by the cycles of the window, and the smaller of the
-two links counts. The workload offers a hitting read on each link every four
-cycles and keeps the two links on different slices at any time, because a
-slice sends one beat per cycle for both links together.
+two links counts. The workload offers one hitting read on each link every four
+cycles and keeps the two links four slices apart, because a slice sends at most
+one beat per cycle for both links together (see `Throughput`_). It gives 1.000
+on the RTL. The :doc:`verification` document describes both runs.
 
 Addresses and memories
 ----------------------
@@ -199,13 +206,14 @@ The directory tag always holds bits 16:15, so an entry can be checked against
 any size. In state M the sharer vector holds the owner alone. Replacement state
 is held in flip-flops as a tree pseudo-LRU, 7 bits for each cache set and 3
 bits for each directory set. A victim is the lowest-numbered invalid way, or
-else the pseudo-LRU way. In the directory, ways that a tracker holds are
-skipped. If the pseudo-LRU way is held, the lowest-numbered way that is not
-held is taken, and if all four are held the request is replayed.
+else the pseudo-LRU way. Cache ways that wait for a fill are neither hits nor
+victims. In the directory, ways that a tracker holds are skipped. If the
+pseudo-LRU way is not available, the lowest-numbered way that is takes its
+place, and if none is the request is replayed.
 
 All macros are single-port and sit behind wrappers. The tag word has no write
-mask, so an update writes back the whole 256-bit word that the operation read,
-with the bypass applied. The wrappers hold ``ce_in`` low while ``scan_en`` is 1.
+mask, so an update writes back the whole 256-bit word that the operation read.
+The wrappers hold ``ce_in`` low while ``scan_en`` is 1.
 
 The project writes the simulation models of all three macros, because
 ``fakeram7_64x256`` ships none and the shipped models of the other two OR each
@@ -217,7 +225,7 @@ a read, and the unknown value shows any other use in simulation.
 The macros have typical Liberty only, so all slacks through them are
 estimates and carry a 10% derate. Their inputs need 50 ps of hold at all
 corners. A delay stage on each net ahead of its fan-out to the macros provides
-it, at about 2,500 cells in a slice (derived under :ref:`spec-slice-outline`).
+it, at about 2,500 cells in a slice (see `Slice outline`_).
 
 Link protocol
 -------------
@@ -254,7 +262,7 @@ and they can complete in any order. A writeback is always answered on RSP once
 its slice has taken it in order. Until then the core keeps the line in a
 writeback buffer and answers a recall for it with a dirty ACK from that buffer.
 The rules that the cores keep are listed in the :doc:`interface` document under
-*Rules for the cores*. The model of the cores in the testbench keeps the same
+*Rules for the cores*, and the core agents of the testbench keep the same
 rules.
 
 Deadlock is avoided by channel order and by never holding the pipeline. RSP,
@@ -269,8 +277,11 @@ Directory and coherence
 -----------------------
 
 A directory entry is S (one or more sharers of a clean copy) or M (one owner).
-A request writes its entry in its cycle 5, with the state that will hold when
-its transaction is over. A tracker that still works on the line holds it, and
+A request that needs no invalidation writes its entry in its cycle 5, with the
+state that will hold when its transaction is over. A request that needs a
+recall or invalidations leaves the entry as it is, and its tracker writes the
+new entry when all cores have answered. A tracker holds its line until it is
+freed, and a coherence tracker also holds the directory way of the entry, so
 other requests for the line are replayed until it is done.
 
 .. list-table:: Coherent requests from core c
@@ -350,7 +361,8 @@ response merge.
      - work in the cycle
    * - 1
      - top link port register
-     - head of the request FIFO, range check against all eight entries, slice
+     - the flit at the head of the link (the port register itself when the
+       request FIFO is empty), range check against all eight entries, slice
        select
    * - 2
      - top dispatch register
@@ -360,26 +372,25 @@ response merge.
      - arbitration, tag and directory SRAM address
    * - 4
      - tag and directory SRAM
-     - tag compare, directory compare, victim choice, sharer update, bypass to
-       the next same-set operation, go or replay
+     - tag compare, directory compare, victim choice, tracker choice, go or
+       replay
    * - 5
-     - hit-way register
-     - tag and directory write if the operation updates them, data SRAM
-       address for beat 0
+     - stage-5 register
+     - tag and directory write if the operation changes them, tracker
+       allocation, data SRAM address for beat 0
    * - 6
      - data SRAM
      - way select into the slice output register
    * - 7
      - slice output register
-     - transport to the spine and the response merge
+     - transport to the spine, through the empty response buffer, and the
+       response merge
    * - 8
      - top output port register
      - first beat valid at the port
 
-Beats 1 to 3 follow in cycles 9 to 11. The cluster accepts one request per link
-per cycle and returns one beat per link per cycle.
-
-Other operations use the same stages 3 to 6.
+Beats 1 to 3 follow in cycles 9 to 11. Other operations use the same stages 3
+to 6.
 
 .. list-table:: Operations
    :header-rows: 1
@@ -390,70 +401,132 @@ Other operations use the same stages 3 to 6.
      - tag and directory
      - data
    * - request
-     - head of a link queue (a writeback once its 4 flits are queued)
-     - lookup, update in cycle 5 when the state changes
-     - a hit reads 4 beats in cycles 5 to 8, a writeback writes 4
-   * - load
-     - part of a request that starts a coherence job on a cache hit
-     - as for the request
-     - reads 4 beats into the tracker's line buffer
+     - head of a link queue (a writeback once its 4 flits are stored)
+     - lookup, directory write when the entry changes, tag write for a
+       writeback
+     - a hit reads 4 beats, a writeback writes 4, a miss with a dirty cache
+       victim reads the victim into its tracker
    * - fill
-     - tracker
-     - tag write (allocation or dirty bit)
-     - writes 4 beats from the line buffer, or swaps with a dirty victim
+     - fetch tracker with its memory data
+     - tag write of the reserved way, clean
+     - writes 4 beats from the line buffer and sends them
+   * - reissue
+     - coherence tracker once all cores have answered
+     - writes the final directory entry, no lookup
+     - sends the dirty data and writes it on a cache hit, or sends the hit
+       line, or starts a memory read
+   * - answer
+     - coherence tracker with its memory data
+     - none
+     - sends 4 beats from the line buffer
+   * - line write
+     - directory victim tracker with dirty data
+     - tag lookup, dirty bit on a hit
+     - writes 4 beats on a hit, else starts a memory write
    * - walker step
      - walker
-     - reads one directory set, writes it if an entry leaves
+     - reads one directory set, clears one entry that must leave
      - none
 
-**Arbitration** in cycle 3 takes tracker operations first (lowest tracker
-index), then a walker step, then the link queues, alternating between the two
-links when both wait. The walker issues at most one step every two cycles, so
-non-coherent requests still get through during a walk. Each link queue issues
-its requests in order.
+Issue
+~~~~~
 
-**Write slot.** An operation that updates the tag or directory word writes it
-in its cycle 5, and no operation issues in that cycle. A slice therefore starts
-at most one updating operation every two cycles, against an average load of
-0.25 requests per cycle. The next operation, issued one cycle after the
-updating one, reads the SRAM before the write and takes the updated set from a
-bypass in its cycle 4. The operation after the write slot reads the SRAM after
-the write.
+In cycle 3 the slice issues at most one operation. Tracker operations go
+first, in round robin over the trackers that are ready, then a walker step,
+then the heads of the two link queues, alternating between the links when both
+wait. A link has at most one request in the pipeline, so a link's requests to
+a slice are taken in queue order.
 
-**Data ways.** Each data macro keeps a reservation of the cycles ahead. A read
-or write of a line reserves cycles 5 to 8 of its operation, and a swap reserves
-cycles 5 to 12, reading the old beat and writing the new one for each beat in
-turn.
+Every operation except a walker step reserves the data array, all eight macros
+together, from its cycle 4. An operation that moves no data frees it after
+cycle 5. One that moves a line keeps it through cycle 8, and a writeback that
+first moves a dirty victim out keeps it through cycle 12. The next operation
+other than a walker step therefore issues at least three cycles later, four
+after an operation that moves a line and eight after such a writeback, and its
+beats follow the previous ones without a gap. No operation issues in a cycle
+in which the operation in cycle 5 writes the tag or directory SRAM. The
+assertion ``data_ops_spaced`` checks the three-cycle spacing in every
+simulation.
 
-**Replay.** In cycle 4 an operation from a link queue leaves the pipeline, and
-stays at the head of its queue, when any of these holds:
+Same-set requests
+~~~~~~~~~~~~~~~~~
 
-* it needs more free trackers than there are,
-* its line is held by a busy tracker,
+Because requests and tracker operations are at least three cycles apart, each
+one issues after the cycle-5 write of the one before it. It reads the updated
+tag and directory words, and the updated replacement state, from the arrays. A
+same-set request that reaches the slice in the next cycle waits at the head of
+its queue for the next issue slot, three or four cycles later, and is not
+replayed.
+
+A walker step is the only operation that can issue in the cycle after another
+one, because it does not use the data array. When the operation ahead of it
+writes the same directory set in cycle 5, the step takes the new words from
+stage 5 by a bypass, and it also sees the ways and lines that stage 5 gives to
+trackers in that cycle. Walker steps follow each other two cycles apart, or
+three after a step that clears an entry.
+
+This meets the requirement that a directory lookup, victim choice and sharer
+update are visible to a same-set request on the next cycle in a different way
+from the plan. The plan issued one updating operation every two cycles and
+passed the update to a request in the next cycle by a bypass. The RTL issues no
+request in the next cycle, so no request can see a stale set. The rate given up
+is that of operations without data, which the design does not need, because
+the data array already limits a slice to one line every four cycles. The
+pipeline model checks a superset of this issue pattern (see `Protocol
+models`_), and the change is row DR-20 of the :doc:`design_review`.
+
+Throughput
+~~~~~~~~~~
+
+A slice's peak is one line every four cycles, which is one beat per cycle from
+its data array for both links together. The top grants each slice four response
+credits, one line, and a credit comes back to the slice four cycles after its
+beat has left the slice. A slice whose hits follow each other back to back
+therefore sends one line every ten cycles. The cluster returns one beat per
+link per cycle when each link's requests are spread over the slices, as
+consecutive lines are, and ``+test=workload`` measures that case. Eight slices
+at one line every ten cycles give 3.2 beats per cycle, against the 2 that the
+two links take. A stream of hits to one slice gets 0.4 beats per cycle. This is
+an open difference, row DR-21 of the :doc:`design_review`.
+
+Replay
+~~~~~~
+
+In cycle 4 a request leaves the pipeline, and stays at the head of its queue,
+when any of these holds:
+
+* it needs more free trackers than there are (up to three, see `Trackers`_),
+* its line is held by a tracker, or by one that stage 5 is allocating,
 * it must allocate a directory entry and all four ways of the set are held,
+* it must allocate a cache way and all eight ways of the set wait for fills,
 * it is coherent and a walk is running in the slice,
-* the data macro of its way is reserved in a cycle that it needs,
-* the response queue cannot take its beats.
+* it answers and the slice lacks the response credits, four for a line and one
+  for a writeback done.
 
-An operation of the same link that issued one cycle later is replayed with it,
-so each link's requests to a slice are taken in order. The queue entry, and so
-the request credit, stays allocated until the request is taken. A tracker
-operation or walker step that cannot go on is retried by its source.
+A request replayed for lack of response credits is retried at once. Any other
+replayed request waits until a tracker is released or a walk ends. The queue
+entry, and so the request credit, stays allocated until the request is taken.
+While a walk runs, coherent heads are not issued at all, and only a coherent
+request that issued just before the walk started is replayed. A tracker
+operation that cannot go on is retried by its tracker in the same way.
 
-**Responses.** An operation that answers with data reserves four entries of the
-response queue in cycle 4, and a writeback reserves one. The queue is bypassed
-when it is empty. A slice sends the four beats of a line in consecutive flits
-on ``rsp_``.
+Responses
+~~~~~~~~~
+
+The slice has no response queue. An operation that answers spends its credits
+in cycle 5 and sends its beats in consecutive cycles from the slice output
+register. Data come from the array or from the tracker's line buffer, and a
+writeback done is one flit with zero data.
 
 Trackers
 --------
 
 A slice has ``TRACKERS`` trackers, numbered from 0. The value 15 of a tracker
 field is not a tracker, and is used by the memory restart pulse. A tracker
-records its line, the directory set and way that it holds (if any), the
-requester (link, core, tag, opcode), the cores that must still acknowledge, a
-line buffer of four beats with a dirty flag, and the state of its memory
-request.
+records its line, the directory set and way that it holds (if any), the cache
+way that it reserves (if any), the requester (link, core, tag, opcode), the
+cores that must still acknowledge, a line buffer of four beats with a dirty
+flag, and the state of its memory request.
 
 .. list-table:: Tracker jobs
    :header-rows: 1
@@ -464,42 +537,42 @@ request.
      - sends and waits for
      - ends with
    * - fetch
-     - a request that misses the cache and needs no invalidation
+     - a read that misses the cache and needs no invalidation
      - memory read, four beats
-     - fill that answers the requester
+     - fill into the way reserved at the miss, which answers the requester
    * - coherence
-     - a coherent request that needs a recall or invalidations
-     - INV to the cores, their ACKs, and a load from the cache or a memory read
-     - fill that answers the requester
+     - a coherent read that needs a recall or invalidations
+     - INV to the cores, their ACKs
+     - reissue, then a memory read and an answer if the line is neither
+       dirty nor in the cache
    * - directory victim
-     - an allocation that evicts a valid entry, or a walker removal
+     - an allocation that evicts an entry with sharers, or a walker removal
      - INV to the entry's cores, their ACKs
-     - fill if dirty data came back, else freed at once
+     - line write if dirty data came back, else freed at once
    * - cache victim
-     - a fill or writeback that evicts a dirty line
+     - a miss or writeback that evicts a dirty line
      - memory write, its acknowledge
      - freed
 
-A request needs one tracker for its job and one more when its directory
-allocation evicts a valid entry. A writeback needs one when it evicts a dirty
-cache line. The rules below hold for all jobs.
+The cache victim is chosen when the miss is taken, and a separate tracker takes
+it. The request's own data operation moves the victim's four beats into that
+tracker in cycles 5 to 8, and the way is reserved for the fill from then on. A
+request can therefore need up to three trackers (directory victim, fetch and
+cache victim), and a writeback needs one when it evicts a dirty line.
 
 * A tracker holds its line from allocation until it is freed. A coherence job
   also holds the directory set and way of the request's entry, which victim
-  choice and the walker then skip.
-* A coherence job sends one INV message with its kind and 16-bit sharer
-  vector. The top splits it onto the two links. Each ACK clears its core, and a
-  dirty ACK writes its beats into the line buffer and sets the dirty flag.
-* A coherence job loads the line from the cache in cycles 5 to 8 when the tag
-  hit, and otherwise reads memory, while its invalidations are out. Memory data
-  that arrive after a dirty ACK are dropped.
-* When all cores have answered and the data are complete, the tracker issues a
-  fill. The fill writes the line into the hit way or the cache victim, sends
-  the four beats to the requester, and takes each beat before a swap overwrites
-  it.
-* A fill or writeback that evicts a dirty line swaps it into a tracker's line
-  buffer. After a fill the same tracker takes the victim over as a cache victim
-  job and changes its line to the victim's.
+  choice and the walker skip, until its reissue. The entry keeps its old
+  value meanwhile.
+* A coherence job sends its invalidations first, as one INV message with its
+  kind and 16-bit sharer vector. The top splits it onto the two links. Each
+  ACK clears its core, and a dirty ACK writes its beats into the line buffer
+  and sets the dirty flag.
+* When all cores have answered, the reissue writes the new entry. Dirty data
+  are sent to the requester and written into the cache on a tag hit, or else
+  to memory. Clean data come from the cache on a hit, or from a memory read
+  that does not allocate in the cache.
+* A directory victim's dirty data go to the cache on a tag hit, else to memory.
 * A memory request, read or write, stays in its tracker until memory
   answers it.
 
@@ -508,30 +581,42 @@ Walker
 
 The walker removes directory entries after a size change (resize) and inside a
 newly set range (range purge). The configuration unit starts it in all slices
-with a one-cycle pulse on ``walk_start``. The slice answers with one pulse on
-``walk_done`` when its walk is over.
+with a one-cycle pulse on ``walk_start``. Every slice answers each
+``walk_start`` with exactly one pulse on ``walk_done``.
 
-A walk steps through all 256 physical directory sets in order. For each valid
-entry that must leave, it writes the entry invalid and hands the line to a
-directory victim job, which back-invalidates its cores. An entry at set s with
-tag T belongs to the line {T, s[5:0], slice}. In a resize it must leave when
-the line's index under the new size differs from s, which covers both
+A walk steps through all 256 physical directory sets in order. An entry at set
+s with tag T belongs to the line {T, s[5:0], slice}. In a resize it must leave
+when the line's index under the new size differs from s, which covers both
 directions. In a range purge it must leave when the line lies in
-[``walk_first``, ``walk_last``]. Entries that a tracker holds, and entries that
-find no free tracker, are left for another pass. The walk repeats its passes
-until one pass leaves nothing behind.
+[``walk_first``, ``walk_last``]. A step clears one entry that must leave and
+hands its line to a directory victim job when the entry has sharers, and the
+set is read again until nothing is left in it. When no tracker is free the step
+waits for a release. An entry that a tracker holds is skipped, and the walk
+makes another pass over all sets until a pass finds no held entry.
 
-While a slice's walker runs, its coherent requests are replayed and its
-non-coherent requests go on. Operations that issued before ``walk_start`` finish
-under the old size, and the walk finds the entries that they wrote.
+After its last pass the walker waits until no directory victim job is busy in
+the slice, including jobs started before the walk, and only then pulses
+``walk_done``. The walker applies this to resizes too. A range walk therefore
+ends with no back-invalidation of a line in the range outstanding, which is the
+rule that the message model found (``range_waits_for_victim`` in the
+:doc:`protocol_models`). A request for a line that any other tracker still
+holds is replayed until that tracker is freed, so it sees the tracker's
+result. A pass
+over a directory with nothing to remove takes about 512 cycles, one step every
+two cycles.
+
+While a slice's walker runs, its coherent requests wait and its non-coherent
+requests go on. Operations that issued before ``walk_start`` finish under the
+old size, and the walk finds the entries that they wrote.
 
 Configuration
 -------------
 
 A configuration packet is one REQ flit with opcode 3. The configuration unit
-takes it from the head of its link's request FIFO, handles one packet at a time
-and answers on the same link with the packet's core and tag. A packet that
-arrives during another one waits at the head of its FIFO.
+takes it from the head of its link, handles one packet at a time, alternating
+between the links when both wait, and answers on the same link with the
+packet's core and tag. A packet that arrives during another one waits at the
+head of its link and holds back the link's later requests.
 
 .. list-table::
    :header-rows: 1
@@ -540,15 +625,16 @@ arrives during another one waits at the head of its FIFO.
    * - packet
      - handling
    * - range entry, valid 1
-     - A range purge runs in all slices, and later requests on the link that
-       sent it are held. When all eight slices have reported ``walk_done``, the
-       entry is written and the packet is answered done.
+     - The entry is written when the packet is taken and is in force from the
+       next cycle on both links. A range purge runs in all slices, and later
+       requests on the link that sent it are held until the answer. The packet
+       is answered done when all eight slices have reported ``walk_done``.
    * - range entry, valid 0
      - The entry is written and the packet is answered done at once.
    * - directory size, a new size
-     - The size takes effect at once in all slices and a resize walk starts.
-       The link is not held. The packet is answered done when all eight slices
-       are done.
+     - The size takes effect in every slice from its ``walk_start`` and a
+       resize walk starts. The link is not held. The packet is answered done
+       when all eight slices are done.
    * - directory size, the size in force
      - The packet is answered done at once.
    * - size code 3, or kind 2 or 3
@@ -560,16 +646,17 @@ After a core-domain reset all range entries are invalid and the directory has
 Top logic
 ---------
 
-**Ingress and range check.** The request FIFO is bypassed when it is empty. The
-range check is made at the head of the FIFO, in the cycle after the port
-register when the FIFO is empty. A shared read or read for ownership whose line
+**Ingress and range check.** The range check is made on the flit at the head
+of the link. That is the port register when the request FIFO is empty, and the
+FIFO's oldest entry otherwise. A shared read or read for ownership whose line
 lies in a valid entry's [start line, end line] and whose core equals the
 entry's owner becomes a non-coherent read (slice opcode 4), and such a
-writeback becomes a non-coherent writeback (slice opcode 6). A request credit
-is returned when the flit leaves the FIFO.
+writeback becomes a non-coherent writeback (slice opcode 6). The later flits of
+a writeback keep the opcode of its first flit. A request credit is returned
+when the flit leaves the FIFO.
 
 **Dispatch.** Each dispatch holds 4 credits for each slice and sends the flit at
-the head of its FIFO to the slice that address bits 8:6 select. If that slice
+the head of its link to the slice that address bits 8:6 select. If that slice
 has no credit, the head waits. A writeback's four flits go to one slice in
 order. ACK flits go to the slice named in their transaction tag without a
 credit, because a slice takes each ACK at once.
@@ -577,27 +664,30 @@ credit, because a slice takes each ACK at once.
 **Response merge.** Each slice's ``rsp_`` output feeds a buffer of 4 beats in
 the top, shared by both links, for which the top grants the slice 4 credits.
 The merge of each link takes whole lines in round robin from the slices whose
-buffer head is for its link, and single flits from the configuration unit. The
-buffer is bypassed when it is empty, which gives the uncontended hit its
-cycle 7.
+buffer head is for its link. An answer of the configuration unit goes first
+whenever no line is in progress. The buffer is bypassed when it is empty, which
+gives the uncontended hit its cycle 7.
 
-**Invalidation merge.** Each slice's ``inv_`` output feeds a buffer of 2
-messages (2 credits). A message goes to link 0 when sharer bits 7:0 are not all
+**Invalidation merge.** Each slice's ``inv_`` output feeds a buffer of one
+message (1 credit). A message goes to link 0 when sharer bits 7:0 are not all
 zero and to link 1 when bits 15:8 are not, each with its 8-bit half as
-``coreN_inv_mask``. It leaves the buffer when both halves are sent.
+``coreN_inv_mask``. It leaves the buffer, and its credit returns, when both
+halves are sent. A message with an empty mask is dropped, although a slice
+never sends one.
 
-**Memory bridge.** The slices' ``mreq_`` outputs join a chain of four column
-stages from west to east. Each stage takes whole packets in round robin from
-its north slice, its south slice and the stage before it, and grants each slice
-2 credits. The chain ends in the request FIFO (8 flits), which crosses to
-``clk_mem``. The ``clk_mem`` side moves flits into a packet buffer of 4 beats
-that a core-domain reset does not touch, sends a read at once, and starts a
-write only once all four beats are in the buffer. It counts the requests in
-flight, one for each read or write sent and minus one for each response. Memory
-responses cross back through the response FIFO (8 flits, matching the 8
-``mem_rsp_`` credits) and go to the slice named in ``mem_rsp_id``.
-``mem_req_line`` is {``mreq_addr``, slice} and ``mem_req_id`` is {slice,
-tracker}.
+**Memory bridge.** Each slice's ``mreq_`` output feeds a slot of one flit (1
+credit). The slots join a chain of four column stages from west to east, where
+column c holds slices c and c + 4. Each stage takes flits in round robin from
+its north slot, its south slot and the stage before it, and keeps a write
+packet together. The chain ends in the request FIFO (8 flits), which crosses
+to ``clk_mem``. Its ``clk_core`` side is reset by a memory-domain reset only,
+so a core-domain reset leaves whole packets in it. The ``clk_mem`` side sends a
+read at once and starts a write only once its four beats are in the FIFO. It
+counts the requests in flight, one for each read or write sent and minus one
+for each response. Memory responses cross back through the response FIFO (8
+flits, matching the 8 ``mem_rsp_`` credits) and go to the slice named in
+``mem_rsp_id``. ``mem_req_line`` is {``mreq_addr``, slice} and ``mem_req_id``
+is {slice, tracker}.
 
 Clocks and resets
 -----------------
@@ -605,39 +695,37 @@ Clocks and resets
 ``clk_core`` runs the whole cluster except the ``clk_mem`` side of the memory
 bridge. Both clocks enter on the west edge. The top's ``clk_core`` tree drives
 the top's registers and the eight slice clock pins, balanced against the slice's
-insertion delay from its timing model. ``clk_mem`` is carried along the spine to
-the bridge at the east end, where a small tree drives the ``clk_mem`` side. No
-clock is divided.
+insertion delay from its timing view. ``clk_mem`` runs as a trunk of buffers
+along the spine to the bridge at the east end, where a small tree drives the
+``clk_mem`` side. No clock is divided.
 
-The clocks meet only in the bridge's two asynchronous FIFOs (Gray pointers and
-two-stage synchronizers behind a wrapper) and in three reset handshake signals
-(core reset seen, drain ended, memory side ready), each through a synchronizer.
-Each crossing keeps a maximum delay of 1.111 ns, one ``clk_core`` period,
-instead of a false path, so that a Gray pointer changes one bit at a time at the
-receiver.
+The clocks meet in the bridge's two asynchronous FIFOs (Gray pointers through
+two-stage synchronizers behind a wrapper), in the synchronized core reset that
+the ``clk_mem`` side reads, in the drain flag that ``clk_core`` reads, and in
+the synchronizer of ``rst_mem_n`` on ``clk_core``. Each crossing keeps a maximum
+delay of 1.111 ns, one ``clk_core`` period, instead of a false path, so that a
+Gray pointer changes one bit at a time at the receiver.
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. The synchronizers, and the register that records
-a core reset on the ``clk_mem`` side, are the only registers with an
-asynchronous reset or set. The other registers that need a reset value take it
-synchronously while the synchronized reset is low, so the clock must run during
-reset and you must hold each reset for at least 4 cycles of its clock. Data
-registers have no reset. The slice receives ``rst_core_n`` already
-synchronized by the top.
+synchronizer in its own clock. The synchronizers are the only registers with
+an asynchronous reset, and no scan flop has one. Every other register that
+needs a reset value takes it synchronously from the synchronized reset, so the
+clocks must run during reset and you must hold each reset for at least 2
+cycles of its clock. The ``clk_mem`` side sees a core-domain reset only through
+a synchronizer of the top's synchronized core reset, which two cycles of
+``clk_core`` make long enough to be sampled. Data registers have no reset. The
+slice receives ``rst_core_n`` already synchronized by the top.
 
 While a domain is in reset, or initializing after it, its ports return no
 credits and the cluster ignores a valid on them. The tag and directory clear
 takes 256 cycles, one directory set per cycle, and a slice raises ``ready`` when
-it is over. Each FIFO half is held empty from the moment either reset is
-asserted until the synchronizer of its clock releases it, so either reset
-empties both FIFOs.
+it is over. A memory-domain reset empties both FIFOs. A core-domain reset
+empties neither, and the drain below handles what they hold.
 
 A credit sender starts at zero after the reset of its domain. A receiver grants
 its full depth, one credit per cycle, once the logic behind it is ready. The
 cores and the mesh stops of both links are reset with ``rst_core_n``, and the
 memory fabric's link stop with ``rst_mem_n``.
-
-.. _spec-core-reset:
 
 Core-domain reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -646,26 +734,24 @@ A core-domain reset loses the cache, the directory, the range table and all
 outstanding requests. The sequence is:
 
 #. ``rst_core_n`` falls. From the next ``clk_core`` edge all ``clk_core``
-   registers are reset. The core links show no valid and return no credits. The
-   ``clk_mem`` side records the reset in a register that ``rst_core_n`` sets
-   asynchronously, so a reset of any length is seen.
-#. The ``clk_mem`` side discards a write packet that is not whole, finishes
-   sending a whole one that it holds, and drops all memory responses from
-   then on, returning their credits, until its count of requests in flight is
-   zero. It keeps dropping until ``rst_core_n`` has risen and the count is zero,
-   then reports the end of the drain to ``clk_core``.
-#. ``rst_core_n`` rises. Three cycles later, after the top's synchronizer and
-   the slice's input register, the slices start their array clear, and they
-   raise ``ready`` 256 cycles after that.
-#. When all eight slices are ready and the drain has ended, the core ports
-   open. The cluster grants 8 credits on ``coreN_req_credit`` and on
-   ``coreN_ack_credit``, one per cycle. Inside the cluster each receiver grants
-   its depth in the same way.
+   registers are reset. The core links show no valid and return no credits.
+   Two cycles later the memory chain is emptied.
+#. The ``clk_mem`` side sees the reset through its synchronizer and starts a
+   drain. It drops all memory responses, returning their credits. Whole packets
+   in the request FIFO are still sent, and a write whose beats are not all
+   there is dropped once the core side is out of reset. The drain ends when,
+   with the core side out of reset, nothing is in flight, queued or being sent
+   for two cycles in a row.
+#. ``rst_core_n`` rises. Two cycles later the slices start their array clear,
+   and they raise ``ready`` 256 cycles after that.
+#. The core ports open when all eight slices are ready, the drain has ended and
+   at least 8 cycles have passed since the synchronized reset rose. The cluster
+   then grants 8 credits on ``coreN_req_credit`` and on ``coreN_ack_credit``,
+   one per cycle. Inside the cluster each receiver grants its depth in the
+   same way.
 
 A response to a request from before the reset cannot reach a tracker that
 was allocated after it, however many core resets happen while memory is slow.
-
-.. _spec-memory-reset:
 
 Memory-domain reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -673,29 +759,28 @@ Memory-domain reset alone
 A memory-domain reset loses no data and returns no error. The sequence is:
 
 #. ``rst_mem_n`` falls. From the next ``clk_mem`` edge the ``clk_mem`` side is
-   reset, with its count, its packet buffer and the ``mem_`` port registers.
-   ``mem_req_valid`` and ``mem_rsp_credit`` stay low. Both FIFOs are held empty.
-   On ``clk_core`` the merge chain returns no more credits to the slices, and
-   the bridge drops all memory request flits that reach it.
+   reset, with its count and the ``mem_`` port registers, and
+   ``mem_req_valid`` and ``mem_rsp_credit`` stay low. On ``clk_core`` the
+   synchronized reset empties both FIFOs, the slots and the chain. The bridge
+   drops the memory request flits that reach it and grants no credits.
 #. The slices go on. Hits, writebacks and invalidations are served, and misses
    take trackers whose memory requests wait.
 #. ``rst_mem_n`` rises. After its synchronizer the ``clk_mem`` side grants 8
-   credits on ``mem_rsp_credit``, one per cycle, and reports that it is ready to
-   ``clk_core``. The fabric's link stop grants its ``mem_req_credit`` depth
-   once it is out of reset.
-#. The bridge sends each slice a one-cycle pulse on ``mrsp_valid`` with
-   ``mrsp_write`` = 1 and ``mrsp_tracker`` = 15. The slice sets its memory
-   request credits to zero, empties its memory request queue, drops the partial
-   read data in its trackers, and marks each tracker whose memory request is
-   not yet answered to send it again.
-#. The bridge drops memory request flits for 64 more cycles. The slices' credits
-   (16 flits) and the chain's buffers (24 flits) hold at most 40 flits from
-   before the pulse, and the chain passes one flit per cycle after 5 cycles of
-   latency, so all of them are dropped. The chain then grants each slice its 2
-   credits again, and the slices send their requests again.
+   credits on ``mem_rsp_credit``, one per cycle. The fabric's link stop grants
+   its ``mem_req_credit`` depth once it is out of reset.
+#. One ``clk_core`` cycle after its synchronizer releases, in cycle p, the
+   bridge sends every slice the restart pulse (``mrsp_valid`` with
+   ``mrsp_write`` = 1 and ``mrsp_tracker`` = 15). It drops every memory request
+   flit that reaches it up to cycle p + 1 and takes them from cycle p + 2.
+#. On the pulse the slice sets its memory request credits to zero, abandons a
+   write packet that it has partly sent, drops the partial read data in its
+   trackers, and marks every tracker whose memory request is not yet answered
+   to send it again whole. It sends them once the top grants its credit again.
 
 A write that memory performed but whose acknowledge was lost is written again
-with the same data, which does no harm.
+with the same data, which does no harm. The memory-domain reset in mid-traffic
+and case ``dr7_dirty_victim`` fail against the current RTL, and the fix is in
+progress (see the :doc:`verification` document under *Results*).
 
 If the two resets overlap in time, the cluster ends as after a full reset.
 
@@ -705,7 +790,8 @@ Scan
 Both levels use muxed scan flops (``SDFH*``). Their output is ``QN``, so each
 flop on a chain inverts the shifted data, and a chain of odd length returns its
 input inverted. Each slice has two chains (``scan_in[1:0]``,
-``scan_out[1:0]``, ``scan_en``) declared in its RTL.
+``scan_out[1:0]``, ``scan_en``) declared in its RTL. The flops are swapped in
+after the floorplan and stitched by location after the first global placement.
 
 .. list-table::
    :header-rows: 1
@@ -721,12 +807,12 @@ input inverted. Each slice has two chains (``scan_in[1:0]``,
      - the top's ``clk_mem`` registers
 
 The top's 20 chains are on the west edge (``scan_in[19:0]``,
-``scan_out[19:0]``). No chain crosses a clock domain or a level, so no lockup
-latch is needed. Reset synchronizers, the register that records a core reset in
-the ``clk_mem`` side and the FIFO synchronizers stay off the chains, because no
-scan flop has an asynchronous reset. In ``shift`` the resets are held inactive
-by case analysis, ``scan_en`` is 1, the clock gates are open through their test
-enable, and the SRAMs are disabled by their wrappers.
+``scan_out[19:0]``). Each chain holds registers of one clock and one level, so
+no lockup latch is needed. The synchronizers of the resets, of the FIFO
+pointers, of the core reset and of the drain flag stay off the chains. In
+``shift`` the resets are held inactive by case analysis, ``scan_en`` is 1, the
+clock gates are open through their test enable, and the SRAMs are disabled by
+their wrappers.
 
 Floorplan
 ---------
@@ -734,50 +820,51 @@ Floorplan
 The slices face a central east-west spine that holds the shared top logic. Four
 slices (0 to 3, west to east, orientation R0) form the north row with their pins
 on their south edge. Four mirrored slices (4 to 7, orientation MX) form the
-south row with their pins on their north edge. Neighbouring slices in a row are
-12 um apart. East of both rows a strip of 74 um joins the spine and holds the
-memory bridge. The 40 x 40 um keep-out for the chip's thermal sensor and process
-monitor sits at the bottom of that strip, with placement and M1 to M7 routing
-blockages.
+south row with their pins on their north edge. East of both rows a strip of
+70 um joins the spine and holds the memory bridge. The 40 x 40 um keep-out for
+the chip's thermal sensor and process monitor sits at the bottom of that strip,
+with placement and M1 to M7 routing blockages. The channels between slices
+carry no cells.
 
-.. list-table:: Top floorplan, origin at the south-west corner
+.. list-table:: Top floorplan, origin at the south-west corner of the die
    :header-rows: 1
    :widths: 35 65
 
    * - object
      - place (um)
    * - die
-     - 870 x 570
+     - 905.85 x 574.56, core 2.16 inside it
    * - south row (slices 4 to 7)
-     - y 0 to 220, x 0, 202, 404, 606
+     - y 2.16 to 218.16, x 2.16, 212.98, 423.79 and 634.61
    * - spine
-     - y 220 to 350
+     - y 218.16 to 356.40
    * - north row (slices 0 to 3)
-     - y 350 to 570, x 0, 202, 404, 606
+     - y 356.40 to 572.40, x as the south row
    * - east strip
-     - x 796 to 870
+     - x 833.65 to 903.69
    * - keep-out
-     - x 830 to 870, y 0 to 40
+     - x 865.85 to 905.85, y 0 to 40
    * - corridor for the late change
-     - x 800 to 830, from the spine to the south edge
+     - x 833.65 to 865.85, from the spine to the south edge
 
 The link pins are on the north edge over slices 1 and 2, the memory link pins on
 the east edge at the spine, and the clock, reset and scan pins on the west edge
 at the spine. The :doc:`integration` give their spans and layers under *Pins*.
 The link wires pass over slices 1 and 2 on M7 only (about 220 um, unbuffered,
 about 170 ps at the slow corner), so the link port registers sit on the north
-side of the spine and the port budget counts that run. The 12 um channels carry
-no link wires. The response and invalidation merges of both links sit together
-at the middle of the spine, below the inner ends of the two link pin groups. No
+side of the spine and the port budget counts that run. The channels carry no
+link wires. The response and invalidation merges of both links sit together at
+the middle of the spine, below the inner ends of the two link pin groups. No
 slice pin is then more than about 450 um from its merge.
 
 Inside a slice the eight data macros form a row along the far edge in four
 facing pairs. In each pair an MY macro and an R0 macro face each other across a
-10 um pin channel, which also holds their hold buffers. The tag macro and the
-four directory macros form a second row between the data row and the logic
-band along the pin edge. The tag macro faces directory way 0, way 1 faces way
-2, and way 3 faces the logic band. The slice is routed to M6, and
-its supply pins are M6 straps.
+pin channel of 15.24 um, which also holds their hold buffers. The four
+directory macros sit below the inner macros of the pairs (data ways 1, 2, 5
+and 6), facing the same channels, and the tag macro sits below the backs of
+the two middle pairs. The logic band along the pin edge holds the port
+registers next to the pins, with link 0 to the west and link 1 to the east.
+The slice is routed to M6, and its supply pins are M6 straps.
 
 .. list-table:: Slice floorplan (north-row orientation)
    :header-rows: 1
@@ -785,75 +872,42 @@ its supply pins are M6 straps.
 
    * - object
      - size and place (um)
-   * - outline
-     - 190 x 220
+   * - die
+     - 199.04 x 216.00, core 194.72 x 211.68 with a 2.16 margin
    * - data row
-     - 8 x 16.72 x 84.0, 4 pairs with 10 um channels, 1.5 um between pairs,
-       2 um from the far edge (about 180 um wide)
-   * - tag and directory row
-     - 33.25 x 46.8 and 4 x 16.72 x 42.0, below the data row with a 5 um gap
-       (about 124 um wide)
+     - 8 x 16.72 x 84.0 along the far edge of the core, 4 pairs with
+       15.24 um channels
+   * - directory and tag macros
+     - 4 x 16.72 x 42.0 and 33.25 x 46.8, below the data row
    * - logic band
-     - about 80 um deep along the pin edge, with the port registers next to the
-       pins
-
-.. _spec-slice-outline:
+     - about 80 um deep along the pin edge
 
 Slice outline
 ~~~~~~~~~~~~~
 
-The outline is sized for 53% utilization after placement, counting macros and
-standard cells against the core area. The cell area from synthesis assumes an
-average of 0.20 um\ :sup:`2`, because about 40% of the cells are scan flops
-(``SDFHx1``, 0.36 um\ :sup:`2`) and the logic averages about 0.09 um\ :sup:`2`.
-Check this figure at the first synthesis.
+The width comes from the data row, 8 x 16.72 um of macros and 4 x 15.24 um of
+shared channels, which gives a core 194.72 um wide. A channel is wider than
+14 um plus both macro halos, because shorter rows beside a macro get no taps.
+
+The height comes from the area at placement. The first synthesis gave
+4,481 um\ :sup:`2` of cells. The swap to scan flops adds 632 um\ :sup:`2`, and
+2,500 hold buffers (``BUFx2``, see below) add 182 um\ :sup:`2`. That sum grows
+by 12% for repair to 5,930 um\ :sup:`2`, and the macros add
+15,601 um\ :sup:`2`. At 53% utilization, less 0.4% for taps, the core needs
+21,531 / (194.72 x 0.526) = 210.3 um of height, rounded up to 211.68 um on the
+2.16 um grid of rows and macro pin tracks.
 
 The hold buffers come from the SRAM inputs. A slice has 1,664 of them (8 x 138
 on the data macros, 264 on the tag macro, 4 x 74 on the directory macros). At
 the fast corner a register gives about 40 ps of clock-to-output against the
 58 ps needed (50 ps of hold and 8 ps of uncertainty), and the clock skew between
-register and macro adds to the gap. One ``HB2xp67`` adds about 22 ps, so most
-pins need one cell and some need two. The estimate allows 1.5 cells for each
+register and macro adds to the gap. The estimate allows 1.5 cells for each
 pin, about 2,500 cells. A stage on a shared net serves several pins, so the
 figure is an upper estimate.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 55 20 25
-
-   * - item
-     - count
-     - area (um\ :sup:`2`)
-   * - data macros, 16.72 x 84.0
-     - 8
-     - 11,236
-   * - tag macro, 33.25 x 46.8
-     - 1
-     - 1,556
-   * - directory macros, 16.72 x 42.0
-     - 4
-     - 2,809
-   * - cells from synthesis
-     - 26,000
-     - 5,200
-   * - hold buffers
-     - 2,500
-     - 180
-   * - taps and clock tree
-     -
-     - 220
-   * - growth from repair, 8 to 24% of the synthesized cells
-     -
-     - 420 to 1,250
-   * - total after placement
-     -
-     - 21,620 to 22,450
-
-At 190 x 220 um (41,800 um\ :sup:`2`) this gives 52 to 54%, and 53% at the
-middle of the growth range. The outline also holds the two macro rows, which
-need about 180 x 136 um, and leaves a logic band of about 15,000 um\ :sup:`2`
-for about 6,500 um\ :sup:`2` of cells. If the first placement lands outside 52
-to 54%, ``TRACKERS`` moves before the outline does.
+The trial placement run placed the slice at 51.3% utilization, which projects
+to 53.4% with the hold buffers and the repair growth. If a later placement
+lands outside 52 to 54%, ``TRACKERS`` moves before the outline does.
 
 Spine and die
 ~~~~~~~~~~~~~
@@ -896,17 +950,19 @@ which lies just west (or east) of the central merges.
      -
      - 1,897
 
+The spine is sized for 2,500 wires, the upper end of the first estimate, which
+leaves about 30% over this count for the detours around the port registers.
 M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 horizontal tracks per um
-together. The buses should take at most 40% of them, which leaves the rest for
-the spine's logic, the vias of the grid and the detours around the port
-registers. That needs 1,897 / (0.4 x 36.5), about 130 um.
+together, and the buses may take half of them. That needs 2,500 / (0.5 x (1 /
+0.048 + 1 / 0.064)) = 137.1 um, rounded up to 138.24 um.
 
-The die is 4 x 190 + 3 x 12 + 74 = 870 um wide and 2 x 220 + 130 = 570 um
-high, an aspect of 1.53. The east strip of 74 um holds the 40 um keep-out, the
-30 um corridor west of it and 4 um of margin. The channels are 12 um, the most
-allowed, and carry the top's M7 straps down to the spine. A channel holds about
-770 vertical tracks on M3, M5 and M7, against about 1,050 link signals, which
-is why the link wires cross the slices instead.
+The slice columns sit on a 0.432 um grid, where rows and the slices' M5 pin
+tracks meet, at most 12 um apart, which makes the channels 11.78 um. The die
+is 4 x 199.04 + 3 x 11.78 + 70.04 + 2 x 2.16 = 905.85 um wide and 2 x 216.00 +
+138.24 + 2 x 2.16 = 574.56 um high, an aspect of 1.577. The east strip holds the
+40 um keep-out and the 32 um corridor west of it. A channel holds about 750
+vertical tracks on M3, M5 and M7, against about 1,050 link signals, which is
+why the link wires cross the slices instead.
 
 Port and boundary timing
 ------------------------
@@ -915,9 +971,7 @@ Port budgets count from the mean clock arrival at the port registers, and the
 port registers of each clock stay within 30 ps of their mean. Each top port is
 registered in the top logic nearest its pin, and each ``dir_slice`` port is
 registered inside the slice next to its pin. Port drivers are
-``BUFx4_ASAP7_75t_R`` and port loads 10 fF at both levels. The planning figure
-for a repeated route on M4 to M6 at the slow corner is 0.6 ps per um, and it is
-replaced by the first placed top's timing.
+``BUFx4_ASAP7_75t_R`` and port loads 10 fF at both levels.
 
 .. list-table:: Top port budgets at the slow corner
    :header-rows: 1
@@ -931,28 +985,31 @@ replaced by the first placed top's timing.
      - 445 ps
      - 633 ps
      - 220 um M7 run (170 ps), via stack and buffer (40 ps), register setup or
-       clock-to-output (30 to 90 ps). About 330 ps of slack is planned, and at
-       least 130 ps must be kept for the late change.
+       clock-to-output (30 to 90 ps). At least 130 ps of slack must be kept
+       for the late change.
    * - ``mem_*``
      - 560 ps
      - 652 ps
      - clock-to-output (90 ps), then up to 300 um of route to the later south
-       pins (180 ps). About 380 ps of slack is planned at the south pins.
+       pins (180 ps)
    * - all ports, mode ``shift``
      - 3.0 ns
      - 6.7 ns
-     - route to the first or from the last flop of a chain.
+     - route to the first or from the last flop of a chain
 
 The inside column is the period less the outside delay and the setup
 uncertainty (33.3 ps for ``clk_core``, 37.5 ps for ``clk_mem``). Hold uses an
-outside delay of 0 and 8 ps of uncertainty.
+outside delay of 0 and 8 ps of uncertainty. At the trial placement, with ideal
+clocks and estimated wires, the core ports keep 152 ps of output slack and
+192 ps of input slack, and the memory ports 410 ps or more. These figures are
+estimates.
 
-The slice budgets follow from the top's spine paths. The broadcast in
-cycle 2 costs the top 90 ps of clock-to-output, up to 500 um of route (300 ps)
-and 60 ps of fan-out buffers, 450 ps in all. The return in cycle 7 costs up to
-450 um of route (270 ps), the merge (80 ps) and setup (30 ps), 380 ps in all.
-The top is given 700 ps on both sides, which leaves the slice 378 ps for the
-short run between pin and register, about three times what it needs.
+The slice budgets follow from the top's spine paths. The top keeps 667 ps, 60%
+of the period, of each path between a top register and a slice port register.
+That covers about 60 ps of clock-to-output or setup, up to 500 um of buffered
+wire at about 60 ps per 100 um, and the merge. The slice keeps the other
+411 ps, after uncertainty, for its port buffer and the register next to the
+pin.
 
 .. list-table:: Slice port budgets
    :header-rows: 1
@@ -961,18 +1018,55 @@ short run between pin and register, about three times what it needs.
    * - ports
      - mode
      - input and output delay
-   * - ``clk_core`` ports except scan
+   * - all ports except ``clk_core``
      - ``func``
-     - 700 ps (0 for hold)
-   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 667 ps (0 for hold)
+   * - all ports except ``clk_core``
      - ``shift``
-     - 3.5 ns, the top's 3.0 ns and a 500 ps run from the west edge
-   * - other ports
-     - ``shift``
-     - 700 ps
+     - 4.0 ns, the top's 3.0 ns and up to 1.0 ns of top wiring
 
 The SRAM inputs need 50 ps of hold at all corners, provided as described
-under :ref:`spec-slice-outline`. Slacks through the SRAMs are estimates.
+under `Slice outline`_. Slacks through the SRAMs are estimates.
+
+Constraints
+-----------
+
+The constraints are one file for each level and mode. Each timing exception is
+listed here with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - exception
+     - reason
+   * - SRAM cells derated by 10%, early and late
+     - The macros have a typical view only.
+   * - ``scan_en`` at 0 by case analysis in ``func``
+     - The tester holds scan enable low in functional operation.
+   * - ``slice_id`` not timed in the slice
+     - It is tied at the top and never changes.
+   * - ``rst_core_n`` and ``rst_mem_n`` bounded at 1.111 ns, no hold check
+     - Each is asserted asynchronously and released through a synchronizer.
+   * - crossings between ``clk_core`` and ``clk_mem`` bounded at 1.111 ns, no
+       hold check
+     - Gray pointers and single synchronized bits, which must arrive within one
+       cycle of each other.
+   * - top scan ports in ``func``, 9 cycles for setup and 8 for hold
+     - They carry data only in shift, shown below.
+
+With ``scan_en`` at 0 the scan ports carry no functional data. A ``scan_in``
+port reaches only the scan input of the first cell of its chain, which is the
+``SI`` pin of a scan flop or the scan leg of the multiplexer in front of a
+flop that keeps its cell. Both select the functional input while ``scan_en``
+is 0, so no register depends on a ``scan_in`` port. A ``scan_out`` port is
+driven only by the last cell of its chain. It shows a functional register while
+``scan_en`` is 0, and nothing outside the cluster samples it in functional
+operation. The only transfers on these ports are therefore those of shift, at
+the tester's 10 ns period, and nine ``func`` cycles (10.0 ns) give them the
+same timing as in ``shift``. Hold is moved back to the launch edge. The chains
+through the east slices cross about 800 um of the top, which one cycle would
+not allow, and a false path would leave those routes untimed in ``func``.
 
 Power
 -----
@@ -980,9 +1074,10 @@ Power
 Each level gets half of the 3% static drop for each rail. The slice takes 1.5%
 from its M6 supply pins to its cells and macros, and the top takes 1.5% from the
 supply bumps to the slice pins, because the two drops add. The slice grid runs
-from the M1 rails to M6 straps, which are its supply pins. The top's grid runs
-on M7 to M9 and reaches the slice pins through vias from M7. The top's cell rows
-in the spine and the east strip get rails and straps like the slice's.
+from the M1 and M2 rails through M5 straps to M6 straps, which are its supply
+pins. The top's grid runs on M7 to M9 and reaches the slice pins through vias
+from M7. The top's cell rows in the spine and the east strip get rails and
+straps like the slice's.
 
 .. list-table:: SRAM loads for IR drop
    :header-rows: 1
@@ -1012,10 +1107,39 @@ in the spine and the east strip get rails and straps like the slice's.
 The cells' share comes from the activity of the sustained workload.
 
 The bumps are modelled as source points on the M9 straps under 16 um pads, 50
-um apart for each rail. VDD bumps sit at x = 25 + 50i and y = 25 + 50j um, 187
-of them, and VSS bumps at x = 50 + 50i and y = 50 + 50j um, also 187. The M9
-straps run at a 25 um pitch, alternating between the rails, so each pad lies on
-a strap of its rail. Chip integration must confirm the pitch.
+um apart for each rail. VDD bumps sit at x = 25 + 50i and y = 25 + 50j um, 198
+of them on this die, and VSS bumps at x = 50 + 50i and y = 50 + 50j um, also
+198. An M9 strap of each rail runs under each column of its bumps, so the
+straps alternate between the rails every 25 um. Chip integration must confirm
+the pitch.
+
+Size
+----
+
+The first synthesis ran ``dir_slice`` at each allowed ``TRACKERS`` value.
+Six trackers come nearest the 26,000-cell estimate, and the design uses them.
+
+.. list-table:: ``dir_slice`` at the first synthesis
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``TRACKERS``
+     - cells
+   * - 6
+     - 26,895 (8,669 registers, 2.9% SLVT)
+   * - 8
+     - 30,337
+   * - 10
+     - 33,581
+   * - 12
+     - 36,921
+
+The top synthesized to 33,074 cells with 15,391 registers, more than twice the
+requirements' estimate of 15,000 cells. Its required storage alone is about
+15,000 registers: the response buffers of one line for each slice, the two
+request FIFOs of 8 flits, the range table, the two asynchronous FIFOs, the
+memory slots and chain stages, and the port registers. The sign-off limit for
+the top is set at 30,000 cells, and synthesis may reach 1.5 times that.
 
 Late change
 -----------
@@ -1031,7 +1155,7 @@ at most 8% of the top's cells and stays equivalent to the frozen RTL.
 The base design is built for it. The core-side port paths keep at least 130 ps
 of setup slack at the slow corner, so the 110 ps rise can close by sizing
 alone. The corridor west of the keep-out keeps free M5 and M7 tracks and spare
-cells for the 314 memory link signals, which need about 29% of its tracks. The
+cells for the 314 memory link signals, which need about 27% of its tracks. The
 ``clk_mem`` port registers stay where they are, and are placed so that both the
 east pins and the later south pins (250 to 300 um away) fit the 652 ps left
 inside, less clock-to-output.
@@ -1039,29 +1163,28 @@ inside, less clock-to-output.
 Protocol models
 ---------------
 
-Two small models check the protocol before its RTL, and ``make model`` runs them
-outside CI. Both are planned, and their results and counterexamples will be
-entered here. Each counterexample becomes a directed test.
+The protocol and the slice pipeline were checked in two Murphi models before
+the RTL, and ``make model`` runs them outside CI. The :doc:`protocol_models`
+document gives their contents, sizes, what they leave out and their results.
+All six checks pass, every broken variant fails, and each counterexample is a
+case of ``+test=protocol``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 44 38
+The models added one rule to this document. A range walk is done only when no
+tracker holds a line in the range, including directory victims started before
+the walk (counterexample ``range_waits_for_victim``). The RTL meets it with the
+end of walk described under `Walker`_. The RTL differs from the models'
+decisions in three places, each shown safe here.
 
-   * - model
-     - contents
-     - checks
-   * - messages
-     - three cores (two on one link), two lines that share a directory set, a
-       one-way directory so that allocation evicts, two trackers, writeback
-       buffers, one range entry and a resize. A message that a state does not
-       expect is an error
-     - one owner at most, every read returns the last write, writeback and
-       recall order, no deadlock
-   * - pipeline
-     - one slice cycle by cycle, with its tags, directory, trackers,
-       pseudo-LRU state, link queues, write slot and bypass, and only the stalls
-       and bypasses stated in this document
-     - same-set updates, held ways, replay order, no deadlock
-
-A model that runs past five minutes is cut down, and what it leaves out is
-listed here.
+* The pipeline model lets an operation issue in the cycle after an update and
+  take it by a bypass. The RTL spaces requests and tracker operations by at
+  least three cycles and keeps the bypass for walker steps (see `Same-set
+  requests`_). Every issue pattern of the RTL is one that the model allows.
+* The models' walker waits at an entry that a tracker holds. The RTL walker
+  skips it and makes another pass, and ends only after a pass that finds none.
+  No coherent request issues while the walk runs, so no entry appears behind
+  it, and each held entry is written by its tracker and removed by a later
+  pass.
+* The message model writes a request's directory entry when its tracker
+  completes. The RTL does that for requests that need a recall or
+  invalidations, and writes the entry in cycle 5 for the others. Both hold the
+  line until the tracker is freed, which the models' decisions allow.
