@@ -406,10 +406,16 @@ module slice_pipeline
   logic [7:0]   dir_address;
   logic [63:0]  dir_write_data;
 
-  // Merge the changed way into the word read
+  // Merge the changed way into the word read. Constant slices are used
+  // because a variable part-select here becomes a negative shift in the
+  // synthesized netlist, which the simulator evaluates wrongly.
   always_comb begin
     tag_write_data = s5_tag_word;
-    tag_write_data[s5_tag_way * TAG_WAY_BITS +: TAG_WAY_BITS] = s5_tag_entry;
+    for (int w = 0; w < CACHE_WAYS; w++) begin
+      if (s5_tag_way == 3'(w)) begin
+        tag_write_data[w * TAG_WAY_BITS +: TAG_WAY_BITS] = s5_tag_entry;
+      end
+    end
   end
 
   always_comb begin
