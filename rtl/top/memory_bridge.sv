@@ -56,6 +56,7 @@ module memory_bridge
   logic                                   resend;
   logic                                   settled;
   logic                                   discard;
+  logic                                   slot_reset_n;
   logic [SLICES-1:0][1:0]                 write_beat;
   logic [SLICES-1:0]                      slot_valid;
   logic [SLICES-1:0]                      slot_fill;
@@ -113,10 +114,15 @@ module memory_bridge
     end
   end
 
+  // Hold the slot credits and write beat numbers in reset while flits are
+  // dropped. The pulse clears the same state in every slice, and a count kept
+  // across it would strand a credit or misnumber the beats of a write.
+  assign slot_reset_n = core_reset_n && !discard;
+
   // Hold one flit for each slice
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slot
     always_ff @(posedge clk_core) begin
-      if (!core_reset_n) begin
+      if (!slot_reset_n) begin
         write_beat[slice] <= '0;
       end else if (mreq_valid[slice] && mreq_write[slice]) begin
         write_beat[slice] <= write_beat[slice] + 1'b1;
@@ -155,7 +161,7 @@ module memory_bridge
       .DEPTH (1)
     ) u_credit (
       .clk     (clk_core),
-      .reset_n (core_reset_n),
+      .reset_n (slot_reset_n),
       .open    (chain_open),
       .free    (!slot_valid[slice]),
       .arrive  (mreq_valid[slice]),

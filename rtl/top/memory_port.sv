@@ -42,6 +42,7 @@ module memory_port
   output logic                      mem_rsp_credit
 );
 
+  logic         core_in_reset;
   logic         core_running;
   logic         credit_pin;
   logic         credit_available;
@@ -68,13 +69,17 @@ module memory_port
   logic         quiet;
   logic         quiet_before;
 
-  // Synchronize the core reset
+  // Synchronize the core reset as an active-high level. A memory reset clears
+  // the synchronizer, and it must then read as no core reset, or the drain
+  // starts and the core ports close for a few cycles.
   sync_2ff u_core_running (
     .clk   (clk_mem),
     .rst_n (mem_reset_n),
-    .d     (core_reset_n),
-    .q     (core_running)
+    .d     (!core_reset_n),
+    .q     (core_in_reset)
   );
+
+  assign core_running = !core_in_reset;
 
   // Count request credits from the memory fabric
   always_ff @(posedge clk_mem) begin
