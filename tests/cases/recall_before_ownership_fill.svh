@@ -10,7 +10,9 @@
     held = cores.recalls_held;
 
     // Core 8 holds X shared and upgrades while its responses wait, then core 0 reads X
-    x = fresh_line(2, 8'h21);
+    // Keep X out of slices 0 to 3. A blocking read's fill that waits there for
+    // response credits wins every issue slot, so core 0's read would wait for it.
+    x = fresh_line(5, 8'h21);
     access(8, KIND_READ_SHARED, x);
     block_responses(1, items);
     own = request(8, KIND_READ_OWN, x);
@@ -23,4 +25,9 @@
     wait_all(items);
     if (cores.recalls_held == held)
       model.fail("the recall did not reach core 8 ahead of its ownership fill");
+
+    // Check that core 0 got core 8's store
+    if (read.version != model.get(x).history_version[$])
+      model.fail($sformatf("core 0 read version %0d of line %h, not core 8's store %0d", read.version, x,
+                           model.get(x).history_version[$]));
   endtask
