@@ -91,6 +91,14 @@ Checks
    * - capacity
      - Whenever traffic has drained, the cores hold at most four lines of any
        directory set under the size in force, and no line inside a new range.
+   * - replacement
+     - After ten misses, one at a time, in an empty cache set, the tree
+       pseudo-LRU has evicted the lines of ways 0 and 4, so the other eight
+       lines hit and send no memory read.
+   * - memory merge
+     - While slices 3 and 7 both hold memory reads behind a full request
+       FIFO, column 3 takes them in turn, so two reads of one slice follow
+       each other at the port only when the other slice has none left.
    * - end of run
      - Every request is answered (a request unanswered after 20,000 cycles
        stops the run), every line the run touched is read back and checked, and
@@ -115,6 +123,7 @@ given while the cluster clears its arrays would be lost, and the specification
 leaves open when the cluster starts to count them.
 
 The memory agent grants up to 8 request credits once ``rst_mem_n`` is high,
+and a case can hold them or space them by a random gap. It
 answers reads with four beats of the version memory holds when it takes the
 read, applies a write when its fourth beat arrives, and acknowledges it with one
 flit. Latency is drawn for each request from the run's range, and answers leave
@@ -152,12 +161,13 @@ Runs
      - Range entries for owners on both links, set from the other link over
        lines that other cores hold, private traffic inside them, writebacks and
        clearing, reads by other cores afterwards, reuse of an entry by an owner
-       whose next requests follow the range write at once, and a refused size
-       code.
+       whose next requests follow the range write at once, a refused size
+       code, and case ``range_owner_on_link1``.
    * - ``+test=victims``
-     - Eight owners in one directory set, 16 misses at once on one slice with
-       slow memory, several misses on one line, then random traffic on crowded
-       sets.
+     - Cases ``cache_replacement_order``, ``dirty_victim_trackers`` and
+       ``memory_merge_round_robin`` in every slice, then eight owners in one
+       directory set, 16 misses at once on one slice with slow memory, several
+       misses on one line, then random traffic on crowded sets.
    * - ``+test=resize``
      - Resizes from 1,024 to 256 entries and back, to 512, the same size again,
        and two size packets from both links in one cycle, all under traffic,
@@ -255,6 +265,27 @@ Runs
        flits, with response and invalidation depths of 2 and 1 afterwards, and
        a request on each link in the first cycle it holds a credit.
 
+.. list-table:: Cases of the bench's own
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - sequence
+   * - ``cache_replacement_order``
+     - Ten shared reads of new lines in one cache set of each slice, one at a
+       time, then the eight lines that must stay cached read again.
+   * - ``dirty_victim_trackers``
+     - Eight dirty lines fill a cache set that an owned line has left. The
+       owner's writeback of that line, and then a new read, each evict a
+       dirty line with the slice idle, and every line is read back.
+   * - ``memory_merge_round_robin``
+     - Request credits held while misses of slices 0 to 2 fill the request
+       FIFO and six misses wait in each of slices 3 and 7, then released one
+       every 12 to 20 ``clk_mem`` cycles.
+   * - ``range_owner_on_link1``
+     - Range entry 7 for core 9, sent from link 0, over six lines of one
+       directory set that core 9 then owns privately, and the range cleared.
+
 The cases of ``+test=protocol`` follow the steps of the
 :doc:`protocol_models` literally, with core 0 and core 1 on link 0 and core 8
 on link 1. Where a step delays a core's responses, the bench holds that link's
@@ -298,8 +329,8 @@ binary with the plusargs of the table.
 Results
 -------
 
-Against the RTL of the first landing, eleven of the twelve runs pass, and all
-twelve take about 6 s of simulation together. Line coverage over all runs is
+All twelve runs pass against the current RTL and take about 5 s of
+simulation together. Line coverage, last measured at the first landing, is
 98%.
 
 .. list-table::
@@ -315,25 +346,41 @@ twelve take about 6 s of simulation together. Line coverage over all runs is
    * - ``hit_beats_per_link_cycle``
      - 1.000
      - at least 1.0
-   * - ``+test=reset_mem``
-     - fails in both parts
-     - see below
    * - other runs
      - pass
      -
 
-The failures follow a memory-domain reset. In ``dr7_dirty_victim``
-(``+test=reset_mem +case=dr7_dirty_victim``) the first memory write of the run,
-line ``28c0aa`` with id 0x20, has sent one beat when ``rst_mem_n`` falls for 5
-``clk_mem`` cycles. After the reset the cluster grants its 8 response credits
-and holds 8 request credits, but sends no memory request again, and the
-writebacks that wait on the line are never answered. In the mid-traffic part
-(``+case=mid_traffic``) memory writes are sent again after the reset, but a
-request on a line whose tracker had memory work pending at the reset is never
-answered. Without the reset the same traffic passes.
+The mutants check catches 28 of 30 mutants drawn over all modules (at least
+26 needed) and 16 of 20 in control logic (at least 14). The survivors below
+change no output, or change one that the specification leaves free.
 
-The mutants check has not run to a result. With no mutant on, ``+test=coherent``
-fails on the design as that check reads it (a stale read after about 1,600
-cycles), while the same run passes on the RTL in Verilator, from random and
-all-ones starts, and on the RTL after a plain read, flattening and technology
-mapping in Yosys. Gate-level runs wait for the first netlist.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - reason
+   * - ``slice_walker.sv`` line 98, ``row`` cleared only while ``start`` is low
+     - The walker clears its row in its first idle cycle. The next
+       ``walk_start`` comes at least four cycles after ``walk_done``, because
+       the configuration unit must first answer the packet and accept another.
+   * - ``slice_rsp_out.sv`` line 67, ``rsp_data`` loaded in every cycle
+     - The top's response buffer takes ``rsp_data`` only with ``rsp_valid``,
+       and the merge sets ``coreN_rsp_data`` to 0 for statuses other than data.
+   * - ``slice_tracker.sv`` line 158, ``count`` cleared on the other outcomes
+     - The beat count is 0 whenever a tracker issues an operation, because
+       four beats wrap it and an acknowledge or memory read completes only
+       on its fourth.
+   * - ``slice_pipeline.sv`` line 1017, directory pseudo-LRU written by a
+       replayed reissue
+     - The replay touches the way that its tracker holds, which victim choice
+       skips anyway. The specification does not say which operations update
+       the directory's replacement state, so no check at the ports may rely on it.
+   * - ``memory_chain_stage.sv`` line 46, column 1 pointer moved while locked
+     - While a write packet holds the stage, only its source can be granted,
+       and the pointer already points past that source since the first beat.
+   * - ``slice_trackers.sv`` line 115, tracker 3's victim beats taken without
+       ``victim_valid``
+     - A victim tracker enters its victim state in the cycle that the first
+       victim beat arrives and leaves it on the fourth, so it never sees a
+       stale beat.

@@ -452,8 +452,9 @@ module anchoveta_dir_tb;
         memory.cluster_credits++;
 
       // Grant request credits and send responses
-      if (memory.credits_owed > 0 && random.chance(memory.credit_percent)) begin
+      if (memory.credits_owed > 0 && memory.credit_open() && random.chance(memory.credit_percent)) begin
         memory.credits_owed--;
+        memory.credit_granted();
         mem_req_credit <= 1'b1;
       end
       else begin
@@ -505,6 +506,10 @@ module anchoveta_dir_tb;
   `include "dr16_clean_owned.svh"
   `include "dr17_write_in_flight.svh"
   `include "dr18_first_cycle.svh"
+  `include "cache_replacement_order.svh"
+  `include "dirty_victim_trackers.svh"
+  `include "memory_merge_round_robin.svh"
+  `include "range_owner_on_link1.svh"
 
   // Counterexamples of the protocol models
   `include "recall_crosses_writeback.svh"

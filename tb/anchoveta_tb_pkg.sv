@@ -695,6 +695,17 @@ package anchoveta_tb_pkg;
     int reads;
     int writes;
 
+    // Request credit pacing
+    bit credit_hold;
+    int credit_gap_min;
+    int credit_gap_max;
+    longint next_credit;
+
+    // Reads of each line, and their order while logged
+    int line_reads[line_t];
+    bit log_reads;
+    logic [6:0] read_log[$];
+
     function new(cluster_model model, random_source random);
       this.model = model;
       this.random = random;
@@ -705,6 +716,11 @@ package anchoveta_tb_pkg;
       now = 0;
       reads = 0;
       writes = 0;
+      credit_hold = 0;
+      credit_gap_min = 0;
+      credit_gap_max = 0;
+      next_credit = 0;
+      log_reads = 0;
       reset();
     endfunction
 
@@ -782,6 +798,9 @@ package anchoveta_tb_pkg;
 
       // Read: memory answers with the value it holds now
       reads++;
+      line_reads[line] = reads_of(line) + 1;
+      if (log_reads)
+        read_log.push_back(id);
       job = new();
       job.write = 0;
       job.id = id;
@@ -824,6 +843,20 @@ package anchoveta_tb_pkg;
 
     function bit idle();
       return jobs.size() == 0 && current == null && !write_open;
+    endfunction
+
+    function int reads_of(line_t line);
+      return line_reads.exists(line) ? line_reads[line] : 0;
+    endfunction
+
+    // Held credits wait, and paced ones keep their gap
+    function bit credit_open();
+      return !credit_hold && now >= next_credit;
+    endfunction
+
+    function void credit_granted();
+      if (credit_gap_max > 0)
+        next_credit = now + random.between(credit_gap_min, credit_gap_max);
     endfunction
   endclass
 

@@ -224,6 +224,7 @@
     // A size code of 3 is refused
     configure(1, size_word(3));
     wait_cycles(200);
+    range_owner_on_link1();
   endtask
 
   // Directory victims, full trackers and misses on one line
@@ -235,6 +236,9 @@
     memory.latency_max = 60;
     cores.store_percent = 100;
     reset_both();
+    cache_replacement_order();
+    dirty_victim_trackers();
+    memory_merge_round_robin();
 
     // Eight owners in one directory set
     for (int i = 0; i < 8; i++) begin
