@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/checks.mk
 
 SIGNOFF ?= signoff
 
@@ -19,7 +20,7 @@ model:
 function:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/dir_slice.toml --only lock,design,bench --out build/ci/dir_slice_function
-	$(SIGNOFF) run signoff/anchoveta_dir.toml --only lock,design,bench,mutants --out build/ci/anchoveta_dir_function
+	$(SIGNOFF) run signoff/anchoveta_dir.toml --only lock,design,bench,coverage,mutants --out build/ci/anchoveta_dir_function
 
 # Constraints and taps before routing, on every level
 early: build/dir_slice/placed.def build/anchoveta_dir/placed.def
@@ -28,3 +29,9 @@ early: build/dir_slice/placed.def build/anchoveta_dir/placed.def
 
 # Everything that CI runs on a landing
 ci: function place-dir_slice equiv-dir_slice place-anchoveta_dir early check-floorplan-dir_slice check-floorplan-anchoveta_dir
+
+# Every level from a clean checkout to GDS, the sign-off command and the own checks
+signoff: signoff-layout
+	$(SIGNOFF) run signoff/dir_slice.toml
+	$(SIGNOFF) run signoff/anchoveta_dir.toml
+	$(MAKE) checks

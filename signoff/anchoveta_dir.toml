@@ -65,3 +65,8 @@ reason = "scan flops are swapped in and stitched by location in the layout flow"
 workload = "test=workload"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
+
+# Mutants
+[[mutants.keep]]
+module = "clock_gate"
+reason = "the wrapper only instantiates the kit's clock-gate cell, whose latch and gate are not the project's logic"
