@@ -68,7 +68,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=coherent",
+      "+test=noncoherent",
+      "+test=victims",
+      "+test=resize",
+      "+test=reset_core",
+      "+test=reset_mem",
+      "+test=directed",
+      "+test=protocol",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "instance": "dut.g_slice[0].u_slice",
     "timescale": "1ns/1ps"

@@ -57,3 +57,9 @@ reason = "scan flops are swapped in and stitched by location in the layout flow"
 workload = "test=workload"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
+
+# Crossings
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "slice_id is tied to a constant at the top and never changes"
