@@ -46,3 +46,20 @@ equiv-dir_slice equiv-anchoveta_dir: equiv-%: build/%/placed.def
 		"log_file: equiv.log" "budget_wall_s: 1800" "threads: $(FLOW_THREADS)" > build/$*/equiv/job.yaml
 	@cd $(realpath build)/$*/equiv && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
 		grep -h 'Verdict' equiv.out; exit $$status
+
+# Clock tree options of the place-and-route tool
+# Its tree builder spends skew on timing unless -max_skew bounds it. The bound
+# is the 30 ps that port registers may lie from the mean, and clock gates are
+# kept as the netlist has them.
+PNR_TREE_OPTIONS := -max_skew 30 -no_gate_clones
+
+# Design settings of the place-and-route tool, which the floorplan stores
+# Its repairs also buffer nets into and over the slices against crosstalk,
+# which no limit asks for: at the top that took about 9,000 buffers.
+PNR_DESIGN_SETTINGS := set_signoff_parts -noise_cures 0
+
+# Hold repair options of the place-and-route tool
+# Unasked, its hold repair also pads every end that meets the margin narrowly,
+# for crosstalk and variation, by up to 0.6% of the area in each call: about
+# 5,000 buffers at the top.
+PNR_HOLD_OPTIONS := -hold_missed_only
