@@ -116,8 +116,10 @@ def slice_plan(settings, sizes, cells, ports):
 
     # Size the data row of four facing pairs, flush with the west and east core edges
     channel = snap_up(settings["pair_channel"], SITE_WIDTH)
-    core_width = snap_up(8 * data[0] + 4 * channel, SITE_WIDTH)
-    channel = (core_width - 8 * data[0]) / 4
+    pair_gap = snap_up(settings["pair_gap"], SITE_WIDTH)
+    core_width = snap_up(8 * data[0] + 4 * channel + 3 * pair_gap, SITE_WIDTH)
+    channel = (core_width - 8 * data[0] - 3 * pair_gap) / 4
+    row_gap = snap_up(settings["macro_row_gap"], MACRO_STEP)
 
     # Cell area at placement, with scan flops, hold buffers, taps and repair
     std_area = 0.0
@@ -140,7 +142,7 @@ def slice_plan(settings, sizes, cells, ports):
     # Height for the target utilization, no less than the macro stack and a logic band
     utilization = settings["core_utilization"]
     height_for_area = (macro_area + grown_area) / (core_width * (utilization - tap_share))
-    least_height = data[1] + tag[1] + settings["least_logic_band"]
+    least_height = data[1] + row_gap + tag[1] + settings["least_logic_band"]
     core_height = snap_up(max(height_for_area, least_height), MACRO_STEP)
 
     margin = snap_up(settings["core_margin"], MACRO_STEP)
@@ -152,7 +154,7 @@ def slice_plan(settings, sizes, cells, ports):
     data_y = core[3] - data[1]
     data_x = []
     for pair in range(4):
-        left = core[0] + pair * (2 * data[0] + channel)
+        left = core[0] + pair * (2 * data[0] + channel + pair_gap)
         data_x.append((core[0] + snap_down(left - core[0], SITE_WIDTH), "MY"))
         right = min(left + data[0] + channel, core[2] - data[0])
         data_x.append((core[0] + snap_down(right - core[0], SITE_WIDTH), "R0"))
@@ -160,13 +162,13 @@ def slice_plan(settings, sizes, cells, ports):
         slots["fakeram_256x128"].append((x, data_y, orientation))
 
     # Directory macros under the inner data macros, facing the same channels
-    directory_y = data_y - directory[1]
+    directory_y = data_y - row_gap - directory[1]
     for index in (1, 2, 5, 6):
         x, orientation = data_x[index]
         slots["fakeram_256x64"].append((x, directory_y, orientation))
 
     # Tag macro under the middle pair of backs, pins to the west channel
-    slots["fakeram7_64x256"].append((data_x[3][0], data_y - tag[1], "R0"))
+    slots["fakeram7_64x256"].append((data_x[3][0], data_y - row_gap - tag[1], "R0"))
 
     # Pins on the south edge, link 0 to the west and link 1 to the east
     groups = [

@@ -9,6 +9,9 @@ read_verilog $build/synth.v
 link_design $level
 set_thread_count $::env(THREADS)
 
+# Apply the design settings of the place-and-route tool, kept in the database
+eval $::env(TOOL_SETTINGS)
+
 # Read the constraints and stop at a query that matches nothing
 set scan_free 1
 source flow/constraints.tcl

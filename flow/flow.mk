@@ -62,13 +62,16 @@ synth-dir_slice: build/dir_slice/synth.v
 synth-anchoveta_dir: build/anchoveta_dir/synth.v
 
 # Layout stages, each a session that reads the last stage's database
-# $(1) is the level, $(2) the stage's script and $(3) the mode of its constraints.
+# $(1) is the level, $(2) the stage's script, $(3) the mode of its constraints
+# and $(4) the step of the flow that it belongs to, placement unless given.
 stage_log = build/$(1)/$(2)$(if $(filter shift,$(3)),_shift).log
 stage_run = @start=$$(date +%s); \
 	LEVEL=$(1) BUILD=build/$(1) SDC=constraints/$(1)_$(3).sdc MODE=$(3) THREADS=$(FLOW_THREADS) \
+	TREE_OPTIONS="$(PNR_TREE_OPTIONS)" TOOL_SETTINGS="$(PNR_DESIGN_SETTINGS)" HOLD_OPTIONS="$(PNR_HOLD_OPTIONS)" \
 	$(PNR_RUN) flow/$(2).tcl > $(call stage_log,$(1),$(2),$(3)) 2>&1 \
 	|| { tail -40 $(call stage_log,$(1),$(2),$(3)); exit 1; }; \
-	echo "place $(1): $(2)$(if $(filter shift,$(3)), (shift)) in $$(($$(date +%s) - start)) s"
+	$(if $(4),grep -h -E '^[a-z_]+(\.[a-z]+)?: ' $(call stage_log,$(1),$(2),$(3)) | sed 's/^/$(4) $(1): /';) \
+	echo "$(or $(4),place) $(1): $(2)$(if $(filter shift,$(3)), (shift)) in $$(($$(date +%s) - start)) s"
 stage_inputs = flow/settings/$(1).tcl flow/lef.tcl flow/liberty.tcl flow/constraints.tcl constraints/$(1)_func.sdc \
 	$($(1)_views)
 
@@ -138,13 +141,13 @@ $(eval $(call layout_rules,anchoveta_dir,build/dir_slice/dir_slice.lef))
 # The slice as a block of the top, by its abstract and a timing view of each
 # corner, one session a corner so that no view takes another corner's delays
 build/dir_slice/dir_slice.lef: $(call stamp,build/dir_slice/placed.odb flow/abstract.tcl)
-	@LEVEL=dir_slice BUILD=build/dir_slice $(PNR_RUN) flow/abstract.tcl > build/dir_slice/abstract.log 2>&1 \
-		|| { tail -20 build/dir_slice/abstract.log; exit 1; }
+	@LEVEL=dir_slice BUILD=build/dir_slice VIEW_STAGE=placed ABSTRACT=$@ $(PNR_RUN) flow/abstract.tcl \
+		> build/dir_slice/abstract.log 2>&1 || { tail -20 build/dir_slice/abstract.log; exit 1; }
 	@echo "place dir_slice: abstract"
 
 build/dir_slice/dir_slice_placed_%.lib: $(call stamp,build/dir_slice/placed.odb flow/views.tcl \
 		$(call stage_inputs,dir_slice))
-	@LEVEL=dir_slice BUILD=build/dir_slice CORNER=$(corner_$*) $(PNR_RUN) flow/views.tcl \
+	@LEVEL=dir_slice BUILD=build/dir_slice VIEW_STAGE=placed CORNER=$(corner_$*) $(PNR_RUN) flow/views.tcl \
 		> build/dir_slice/views_$*.log 2>&1 || { tail -20 build/dir_slice/views_$*.log; exit 1; }
 	@echo "place dir_slice: $* view"
 
@@ -153,3 +156,94 @@ corner_typical := TT
 corner_fast := FF
 
 place-dir_slice: build/dir_slice/dir_slice.lef $(patsubst %,build/dir_slice/dir_slice_placed_%.lib,slow typical fast)
+
+# Clock tree, routing and the final database
+# The top reads the routed slice's timing views from here on, so that its tree
+# is balanced against the slice's own insertion delay.
+route_inputs = flow/settings/$(1).tcl flow/lef.tcl flow/corners.tcl flow/constraints.tcl flow/figures.tcl \
+	constraints/$(1)_func.sdc $($(1)_route_views)
+anchoveta_dir_route_views := build/dir_slice/dir_slice.lef build/dir_slice/dir_slice_slow.lib \
+	build/dir_slice/dir_slice_fast.lib
+
+KLAYOUT ?= klayout
+GDS_KIT := $(FLOW_HOME)/platforms/asap7
+GDS_CELLS := $(patsubst %,$(GDS_KIT)/gds/asap7sc7p5t_28_%_220121a.gds,R L SL)
+GDS_LEFS := $(GDS_KIT)/lef/asap7_tech_1x_201209.lef $(patsubst %,$(GDS_KIT)/lef/asap7sc7p5t_28_%_1x_220121a.lef,R L SL)
+dir_slice_gds_lefs := $(patsubst %,$(GDS_KIT)/lef/%.lef,$(SLICE_MACROS))
+dir_slice_gds_blocks :=
+anchoveta_dir_gds_lefs := build/dir_slice/dir_slice.lef
+anchoveta_dir_gds_blocks := build/dir_slice/final.gds
+
+define route_rules
+build/$(1)/8_clock_tree.odb: $$(call stamp,build/$(1)/placed.odb flow/clock_tree.tcl $$(call route_inputs,$(1)))
+	$$(call stage_run,$(1),clock_tree,func,route)
+
+build/$(1)/9_global_route.odb: $$(call stamp,build/$(1)/8_clock_tree.odb flow/global_route.tcl $$(call route_inputs,$(1)))
+	$$(call stage_run,$(1),global_route,func,route)
+
+build/$(1)/10_detailed_route.odb: $$(call stamp,build/$(1)/9_global_route.odb flow/detailed_route.tcl \
+		$$(call route_inputs,$(1)))
+	$$(call stage_run,$(1),detailed_route,func,route)
+
+build/$(1)/final.odb: $$(call stamp,build/$(1)/10_detailed_route.odb flow/finish.tcl flow/settings/$(1).tcl)
+	$$(call stage_run,$(1),finish,func,route)
+
+build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb
+	@test -f $$@
+
+build/$(1)/final.func.figures: $$(call stamp,build/$(1)/final.odb flow/final_report.tcl $$(call route_inputs,$(1)))
+	$$(call stage_run,$(1),final_report,func,route)
+
+# Stream the routed DEF with the cells' layouts, the SRAMs staying empty
+# The layer map lists LEF paths from the DEF's folder, where the stream is
+# made. The reader must not also take every LEF that lies in that folder, or
+# the slice's own abstracts come in as a second cell of the same name.
+build/$(1)/klayout.lyt: $$(call stamp,$$(GDS_LEFS) $$($(1)_gds_lefs))
+	@$$(PYTHON) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(GDS_KIT)/KLayout/asap7.lyt --output $$@ \
+		--lef-files $$(GDS_LEFS) $$($(1)_gds_lefs) --reference-dir build/$(1)
+	@sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $$@
+
+build/$(1)/final.gds: $$(call stamp,build/$(1)/final.def build/$(1)/klayout.lyt $$($(1)_gds_blocks))
+	@echo "route $(1): stream"
+	@GDS_ALLOW_EMPTY='fakeram.*' $$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+		-rd in_files="$$(GDS_CELLS) $$($(1)_gds_blocks)" -rd seal_file= -rd out_file=$$@ \
+		-rd tech_file=build/$(1)/klayout.lyt -rd layer_map= -r $$(FLOW_HOME)/util/def2stream.py \
+		> build/$(1)/stream.log 2>&1 || { tail -20 build/$(1)/stream.log; rm -f $$@; exit 1; }
+
+build/$(1)/final.png: $$(call stamp,build/$(1)/final.def flow/picture.tcl flow/settings/$(1).tcl)
+	@echo "route $(1): picture"
+	@LEVEL=$(1) PICTURE_DEF=build/$(1)/final.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+		$$(OPENROAD) -exit flow/picture.tcl > build/$(1)/final_picture.log 2>&1 \
+		|| { tail -20 build/$(1)/final_picture.log; exit 1; }
+
+.PHONY: route-$(1) layout-$(1)
+route-$(1): build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.func.figures
+layout-$(1): route-$(1) build/$(1)/final.gds build/$(1)/final.png
+endef
+
+$(eval $(call route_rules,dir_slice))
+$(eval $(call route_rules,anchoveta_dir))
+
+# Views of the routed slice, with its tree and extracted wires
+# Its pins and blockages are those of the placed abstract that the top was
+# placed with, and the routed abstract is held to that.
+build/dir_slice/dir_slice_%.lib: $(call stamp,build/dir_slice/final.odb flow/views.tcl $(call stage_inputs,dir_slice))
+	@LEVEL=dir_slice BUILD=build/dir_slice VIEW_STAGE=final CORNER=$(corner_$*) $(PNR_RUN) flow/views.tcl \
+		> build/dir_slice/views_final_$*.log 2>&1 || { tail -20 build/dir_slice/views_final_$*.log; exit 1; }
+	@echo "route dir_slice: $* view"
+
+build/dir_slice/final.lef: $(call stamp,build/dir_slice/final.odb flow/abstract.tcl) build/dir_slice/dir_slice.lef
+	@LEVEL=dir_slice BUILD=build/dir_slice VIEW_STAGE=final ABSTRACT=$@ $(PNR_RUN) flow/abstract.tcl \
+		> build/dir_slice/abstract_final.log 2>&1 || { tail -20 build/dir_slice/abstract_final.log; exit 1; }
+	@cmp -s $@ build/dir_slice/dir_slice.lef || { echo "route dir_slice: the routed abstract differs from dir_slice.lef"; \
+		rm -f $@; exit 1; }
+	@echo "route dir_slice: abstract, the same as the placed one"
+
+# Supply bumps of the top, as feed points on its M9 straps for the drop analysis
+build/anchoveta_dir/bumps.toml: $(call stamp,build/anchoveta_dir/plan.tcl flow/bumps.py)
+	@$(PYTHON) flow/bumps.py --plan build/anchoveta_dir/plan.tcl --out $@
+
+.PHONY: views-dir_slice signoff-layout
+views-dir_slice: build/dir_slice/final.lef $(patsubst %,build/dir_slice/dir_slice_%.lib,slow typical fast)
+
+signoff-layout: layout-dir_slice views-dir_slice layout-anchoveta_dir build/anchoveta_dir/bumps.toml

@@ -8,10 +8,19 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Mesh over everything, with the M9 straps of each rail 50 um apart under the bumps
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+# Mesh over everything
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $m7_strap_pitch \
+    -offset $m7_strap_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+
+# Run an M9 strap of each rail under each column of its bumps
+# The bumps of a rail are 50 um apart, VDD at x = 25 + 50i and VSS at
+# x = 50 + 50i on the die, and an offset counts from the core's edge to the
+# middle of the strap.
+set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+foreach {net bump_x} {VDD 25.0 VSS 50.0} {
+    add_pdn_stripe -grid core -layer M9 -nets $net -width 1.6 -pitch 50.0 -offset [expr {$bump_x - $core_x}]
+}
 
 # Vias, spaced on V6 and V8 as the design rules ask
 add_pdn_connect -grid core -layers {M1 M2}

@@ -20,16 +20,29 @@ set spine_pitches 0.048,0.064
 set spine_track_use 0.5
 
 # Pins
+# The link pins keep off the M7 tracks under the grid's straps, because over
+# the slices no other layer lets their wires step aside to a free track. Pins
+# stand four tracks apart, so that the 220 um link wires over the slices keep
+# a free track between them. Two tracks apart, their coupling took the slew at
+# the input buffers past the libraries' 320 ps.
 set pin_corner_avoidance 4.0
 set pin_hor_layers {M4 M6}
 set pin_ver_layers M7
+set pin_strap_edges {top}
+set pin_distance 4
 
 # Taps
 set tap_distance 25
 set macro_row_halo 1.08
 
 # Grid
+# Each M7 pitch holds a VSS and a VDD strap, the first centred at the offset
+# from the core's edge.
 set grid_script pdn_top.tcl
+set m7_strap_offset 2.0
+set m7_strap_width 0.544
+set m7_strap_spacing 0.096
+set m7_strap_pitch 10.8
 
 # Scan
 set scan_chains {16 clk_core 17 clk_core 18 clk_core 19 clk_mem}
@@ -42,3 +55,26 @@ set clock_layers M4-M7
 set setup_margin 0
 set place_density 0.35
 set picture_resolution 0.3
+
+# Clock tree
+# clk_core is balanced against the slices' insertion delay from their routed
+# views. clk_mem runs as a trunk of buffers along the spine to the memory
+# bridge, where its own small tree starts.
+set block_views {build/dir_slice/dir_slice}
+set input_port_buffer BUFx2_ASAP7_75t_R
+set output_port_buffer BUFx4_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set trunk_clock clk_mem
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_spacing 120
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+set layer_adjustment 0.25
+set route_seed 1
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,75 @@
+# Detailed route
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+source flow/settings/$level.tcl
+source flow/corners.tcl
+read_db $build/9_global_route.odb
+read_guides $build/9_global_route.guide
+set scan_free 1
+set ::clock_tree_built 1
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
+set_thread_count $::env(THREADS)
+
+# Stop if the router left any violation, and keep no database then
+proc check_route {report} {
+    global build
+    set file [open $report]
+    set violations [regexp -all -line {^violation type} [read $file]]
+    close $file
+    puts "detailed_route: $violations violations"
+    if {$violations} {
+        file delete $build/10_detailed_route.odb
+        error "detailed_route: $violations violations left, see $report"
+    }
+}
+
+# Route on the tracks
+set_routing_layers -signal $routing_layers -clock $clock_layers
+lassign [split $routing_layers -] bottom top
+set route_options [list -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $route_seed \
+    -output_drc $build/10_detailed_route.drc -verbose 1]
+detailed_route {*}$route_options
+check_route $build/10_detailed_route.drc
+
+# Write the database before extraction, which drops the router's patches
+write_db $build/10_detailed_route.odb
+
+# Repair hold and slew on the extracted wires where they miss, and route the changes
+# The estimates of global routing leave some port paths slower than they
+# route. Over the slices a link wire can run beside neighbours on both sides
+# for 220 um, which doubles its coupling, so a net that breaks the slew limit
+# gets double spacing and a new route.
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/10_detailed_route.spef
+read_spef $build/10_detailed_route.spef
+set hold [worst_slack -min]
+with_output_to_variable text {report_check_types -max_slew -violators}
+set slow_nets {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    lappend slow_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+}
+set slow_nets [lsort -unique $slow_nets]
+puts "detailed_route: routed, setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [format %.1f $hold] ps,\
+    [llength $slow_nets] nets over the slew limit"
+if {$hold < $hold_margin || [llength $slow_nets]} {
+    global_route -start_incremental
+    if {$hold < $hold_margin} {
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_OPTIONS)
+        detailed_placement
+    }
+    if {[llength $slow_nets]} {
+        create_ndr -name spaced -spacing *2
+        set block [ord::get_db_block]
+        foreach name $slow_nets {
+            assign_ndr -ndr spaced -net $name
+            odb::dbWire_destroy [[$block findNet $name] getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_options
+    check_route $build/10_detailed_route.drc
+    write_db $build/10_detailed_route.odb
+}
