@@ -46,7 +46,7 @@ proc chain_loads {net} {
                 if {$output ne "NULL"} {
                     lappend queue $output $parity
                 }
-            } elseif {[string match INV* $master] && $pin eq "A"} {
+            } elseif {[regexp {^(CK)?INV} $master] && $pin eq "A"} {
                 set output [[$instance findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend queue $output [expr {1 - $parity}]
