@@ -92,9 +92,9 @@ on the current RTL unless its row says otherwise.
        until it is answered, and the slices send each unanswered request again
        after the restart pulse.
      - case ``dr7_dirty_victim`` in ``+test=reset_mem``, checked against the
-       reference model. **Fails** on the current RTL, with the mid-traffic part
-       of the same run. No memory request is sent again after the reset, and
-       the fix is in progress.
+       reference model, with the mid-traffic part of the same run. It
+       passes since the bridge clears its per-slice credit count and write
+       beat number on the restart pulse.
    * - DR-8
      - A slow read carries epoch 0, ``rst_core_n`` pulses twice, and a new miss
        reuses the tracker with epoch 0, so the old response fills the new line.

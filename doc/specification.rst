@@ -778,9 +778,9 @@ A memory-domain reset loses no data and returns no error. The sequence is:
    to send it again whole. It sends them once the top grants its credit again.
 
 A write that memory performed but whose acknowledge was lost is written again
-with the same data, which does no harm. The memory-domain reset in mid-traffic
-and case ``dr7_dirty_victim`` fail against the current RTL, and the fix is in
-progress (see the :doc:`verification` document under *Results*).
+with the same data, which does no harm. The bridge clears its credit count and write beat number for every slice on
+the restart pulse, so the first new credit reaches a slice three cycles after
+the pulse and a resent write is numbered from beat 0.
 
 If the two resets overlap in time, the cluster ends as after a full reset.
 
