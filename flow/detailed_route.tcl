@@ -38,22 +38,37 @@ write_db $build/10_detailed_route.odb
 
 # Repair hold and slew on the extracted wires where they miss, and route the changes
 # The estimates of global routing leave some port paths slower than they
-# route. Over the slices a link wire can run beside neighbours on both sides
-# for 220 um, which doubles its coupling, so a net that breaks the slew limit
-# gets double spacing and a new route.
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/10_detailed_route.spef
-read_spef $build/10_detailed_route.spef
-set hold [worst_slack -min]
-with_output_to_variable text {report_check_types -max_slew -violators}
-set slow_nets {}
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
-    lappend slow_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
-}
-set slow_nets [lsort -unique $slow_nets]
-puts "detailed_route: routed, setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [format %.1f $hold] ps,\
-    [llength $slow_nets] nets over the slew limit"
-if {$hold < $hold_margin || [llength $slow_nets]} {
+# route. A net that breaks the slew limit, or a wire across the slices over
+# its own bound, gets double spacing and a new route, which takes off most of
+# its coupling. That makes the wire faster, so a second round checks hold again.
+set block [ord::get_db_block]
+for {set round 1} {$round <= 2} {incr round} {
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $build/10_detailed_route.spef
+    read_spef $build/10_detailed_route.spef
+    set hold [worst_slack -min]
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set slow_nets {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+        lappend slow_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    }
+    foreach port [get_ports -quiet $crossing_ports] {
+        set net [get_nets -of_objects $port]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[get_property $pin slew_max] > $crossing_slew} {
+                lappend slow_nets [get_full_name $net]
+            }
+        }
+    }
+    set slow_nets [lmap name [lsort -unique $slow_nets] {
+        expr {[[$block findNet $name] getNonDefaultRule] eq "NULL" ? $name : [continue]}
+    }]
+    puts "detailed_route: round $round, setup WNS [format %.1f [worst_slack -max]] ps,\
+        hold WNS [format %.1f $hold] ps, [llength $slow_nets] nets over their slew bound"
+    if {$hold >= $hold_margin && ![llength $slow_nets]} {
+        break
+    }
+
     global_route -start_incremental
     if {$hold < $hold_margin} {
         unset_dont_use $hold_cells
@@ -61,8 +76,9 @@ if {$hold < $hold_margin || [llength $slow_nets]} {
         detailed_placement
     }
     if {[llength $slow_nets]} {
-        create_ndr -name spaced -spacing *2
-        set block [ord::get_db_block]
+        if {[$block findNonDefaultRule spaced] eq "NULL"} {
+            create_ndr -name spaced -spacing *2
+        }
         foreach name $slow_nets {
             assign_ndr -ndr spaced -net $name
             odb::dbWire_destroy [[$block findNet $name] getWire]

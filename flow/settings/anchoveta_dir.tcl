@@ -75,6 +75,12 @@ set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
+# A link wire over the slices that reads over 200 ps of slew on extracted
+# wires here gets double spacing on M7 and a new route. Sign-off's delay
+# calculation gives these 220 um wires about 1.5 times that slew, against
+# the libraries' 320 ps.
+set crossing_ports {core0_* core1_*}
+set crossing_slew 200
 set layer_adjustment 0.25
 set route_seed 1
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
