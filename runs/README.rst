@@ -87,3 +87,14 @@ figures that the sign-off command compares with every later run.
      - 0 (router)
      - die 909.09 x 574.56 um
      - top_timing_first.rst
+   * - top timing, second
+     - ``anchoveta_dir``
+     - ``257e36f``
+     - routed; ``--only slack,electrical``, all slew items pass
+     - +78.0
+     - 0
+     - +4.4
+     - 0
+     - 0 (router)
+     - 67,756 cells, die 909.09 x 574.56 um
+     - top_timing_first.rst

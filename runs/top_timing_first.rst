@@ -57,3 +57,23 @@ all 20 chains trace and shift intact.
 Not run on the top: the whole sign-off run, so DRC, LVS, IR drop, power,
 crossings, equivalence with the RTL, gate-level simulation and the levels
 check are open.
+
+Second run
+----------
+
+The link pins were moved to four M7 tracks apart, and the detailed-route stage
+now gives double spacing and a new route to any link net over 200 ps of slew
+on the extracted wires (16 nets). The router's own delay calculation gives
+these 220 um wires about two thirds of the slew that sign-off gives, so the
+flow bounds them below the libraries' 320 ps. The same ``--only
+slack,electrical`` run on the final top layout (commit ``257e36f``):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 3183 s
+           fail pending/*: nothing fails under the pending row anchoveta_dir:electrical
+   PASS  slack        48 of 48 items passed, 3184 s
+   figures: period_ns=1.111 setup_slack_ns=0.077992 hold_slack_ns=0.004371
+
+Every slew item passes, and the pending row was removed. The clocks check was
+not rerun on this layout.
