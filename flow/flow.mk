@@ -239,9 +239,12 @@ build/dir_slice/final.lef: $(call stamp,build/dir_slice/final.odb flow/abstract.
 		rm -f $@; exit 1; }
 	@echo "route dir_slice: abstract, the same as the placed one"
 
-# Supply bumps of the top, as feed points on its M9 straps for the drop analysis
+# Supply bumps of the top, as feed points on its M9 straps for the drop analysis.
+# The sign-off configuration includes a committed copy, which must equal this one.
 build/anchoveta_dir/bumps.toml: $(call stamp,build/anchoveta_dir/plan.tcl flow/bumps.py)
 	@$(PYTHON) flow/bumps.py --plan build/anchoveta_dir/plan.tcl --out $@
+	@cmp -s $@ signoff/anchoveta_dir.bumps.toml || { echo "bumps: signoff/anchoveta_dir.bumps.toml is out of date, copy $@ over it"; \
+		rm -f $@; exit 1; }
 
 .PHONY: views-dir_slice signoff-layout
 views-dir_slice: build/dir_slice/final.lef $(patsubst %,build/dir_slice/dir_slice_%.lib,slow typical fast)

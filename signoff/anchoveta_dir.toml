@@ -1,5 +1,5 @@
 # Cluster top with eight slice partitions
-include = "signoff/anchoveta_dir.limits.toml"
+include = ["signoff/anchoveta_dir.limits.toml", "signoff/anchoveta_dir.bumps.toml"]
 design = "design.json"
 patience = 4
 
