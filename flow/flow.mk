@@ -194,35 +194,41 @@ build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb
 build/$(1)/final.func.figures: $$(call stamp,build/$(1)/final.odb flow/final_report.tcl $$(call route_inputs,$(1)))
 	$$(call stage_run,$(1),final_report,func,route)
 
-# Stream the routed DEF with the cells' layouts, the SRAMs staying empty
-# The layer map lists LEF paths from the DEF's folder, where the stream is
-# made. The reader must not also take every LEF that lies in that folder, or
-# the slice's own abstracts come in as a second cell of the same name.
-build/$(1)/klayout.lyt: $$(call stamp,$$(GDS_LEFS) $$($(1)_gds_lefs))
-	@$$(PYTHON) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(GDS_KIT)/KLayout/asap7.lyt --output $$@ \
-		--lef-files $$(GDS_LEFS) $$($(1)_gds_lefs) --reference-dir build/$(1)
-	@sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $$@
-
-build/$(1)/final.gds: $$(call stamp,build/$(1)/final.def build/$(1)/klayout.lyt $$($(1)_gds_blocks))
-	@echo "route $(1): stream"
-	@GDS_ALLOW_EMPTY='fakeram.*' $$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
-		-rd in_files="$$(GDS_CELLS) $$($(1)_gds_blocks)" -rd seal_file= -rd out_file=$$@ \
-		-rd tech_file=build/$(1)/klayout.lyt -rd layer_map= -r $$(FLOW_HOME)/util/def2stream.py \
-		> build/$(1)/stream.log 2>&1 || { tail -20 build/$(1)/stream.log; rm -f $$@; exit 1; }
-
-build/$(1)/final.png: $$(call stamp,build/$(1)/final.def flow/picture.tcl flow/settings/$(1).tcl)
-	@echo "route $(1): picture"
-	@LEVEL=$(1) PICTURE_DEF=build/$(1)/final.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
-		$$(OPENROAD) -exit flow/picture.tcl > build/$(1)/final_picture.log 2>&1 \
-		|| { tail -20 build/$(1)/final_picture.log; exit 1; }
-
 .PHONY: route-$(1) layout-$(1)
 route-$(1): build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.func.figures
 layout-$(1): route-$(1) build/$(1)/final.gds build/$(1)/final.png
 endef
 
+# GDS and picture of a routed level
+# $(1) is the build folder and $(2) the design that it holds.
+define stream_rules
+# Stream the routed DEF with the cells' layouts, the SRAMs staying empty
+# The layer map lists LEF paths from the DEF's folder, where the stream is
+# made. The reader must not also take every LEF that lies in that folder, or
+# the slice's own abstracts come in as a second cell of the same name.
+build/$(1)/klayout.lyt: $$(call stamp,$$(GDS_LEFS) $$($(2)_gds_lefs))
+	@$$(PYTHON) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(GDS_KIT)/KLayout/asap7.lyt --output $$@ \
+		--lef-files $$(GDS_LEFS) $$($(2)_gds_lefs) --reference-dir build/$(1)
+	@sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $$@
+
+build/$(1)/final.gds: $$(call stamp,build/$(1)/final.def build/$(1)/klayout.lyt $$($(2)_gds_blocks))
+	@echo "route $(1): stream"
+	@GDS_ALLOW_EMPTY='fakeram.*' $$(KLAYOUT) -zz -rd design_name=$(2) -rd in_def=build/$(1)/final.def \
+		-rd in_files="$$(GDS_CELLS) $$($(2)_gds_blocks)" -rd seal_file= -rd out_file=$$@ \
+		-rd tech_file=build/$(1)/klayout.lyt -rd layer_map= -r $$(FLOW_HOME)/util/def2stream.py \
+		> build/$(1)/stream.log 2>&1 || { tail -20 build/$(1)/stream.log; rm -f $$@; exit 1; }
+
+build/$(1)/final.png: $$(call stamp,build/$(1)/final.def flow/picture.tcl flow/settings/$(2).tcl)
+	@echo "route $(1): picture"
+	@LEVEL=$(2) PICTURE_DEF=build/$(1)/final.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+		$$(OPENROAD) -exit flow/picture.tcl > build/$(1)/final_picture.log 2>&1 \
+		|| { tail -20 build/$(1)/final_picture.log; exit 1; }
+endef
+
 $(eval $(call route_rules,dir_slice))
 $(eval $(call route_rules,anchoveta_dir))
+$(eval $(call stream_rules,dir_slice,dir_slice))
+$(eval $(call stream_rules,anchoveta_dir,anchoveta_dir))
 
 # Views of the routed slice, with its tree and extracted wires
 # Its pins and blockages are those of the placed abstract that the top was
@@ -246,7 +252,58 @@ build/anchoveta_dir/bumps.toml: $(call stamp,build/anchoveta_dir/plan.tcl flow/b
 	@cmp -s $@ signoff/anchoveta_dir.bumps.toml || { echo "bumps: signoff/anchoveta_dir.bumps.toml is out of date, copy $@ over it"; \
 		rm -f $@; exit 1; }
 
+# Late change: the ECO revision of the routed top
+# The frozen top's database stays as the flow built it. The change is a script
+# on a copy, with its constraints patched from the frozen ones.
+ECO_BASE := build/anchoveta_dir
+ECO := build/anchoveta_dir_eco
+
+$(ECO)/anchoveta_dir_func.sdc: $(call stamp,constraints/anchoveta_dir_func.sdc eco/anchoveta_dir_func.sdc.patch)
+	@mkdir -p $(@D)
+	@cp constraints/anchoveta_dir_func.sdc $@.new && patch -s $@.new < eco/anchoveta_dir_func.sdc.patch && mv $@.new $@
+	@echo "eco anchoveta_dir: constraints patched"
+
+$(ECO)/mem_pins.tcl: $(call stamp,$(ECO_BASE)/final.def $(ECO_BASE)/plan.tcl eco/mem_pins.py eco/settings.tcl \
+		flow/settings/anchoveta_dir.tcl flow/pdn_top.tcl)
+	@mkdir -p $(@D)
+	@$(PYTHON) eco/mem_pins.py --def $(ECO_BASE)/final.def --plan $(ECO_BASE)/plan.tcl \
+		--flow-settings flow/settings/anchoveta_dir.tcl --eco-settings eco/settings.tcl --grid flow/pdn_top.tcl --out $@ \
+		| sed 's/^/eco anchoveta_dir: /'
+
+$(ECO)/final.odb: $(call stamp,$(ECO_BASE)/final.odb $(ECO_BASE)/final.spef eco/anchoveta_dir_eco.tcl eco/settings.tcl \
+		$(ECO)/mem_pins.tcl $(ECO)/anchoveta_dir_func.sdc $(call route_inputs,anchoveta_dir))
+	@start=$$(date +%s); BASE=$(ECO_BASE) BUILD=$(ECO) SDC=$(ECO)/anchoveta_dir_func.sdc THREADS=$(FLOW_THREADS) \
+		TOOL_SETTINGS="$(PNR_DESIGN_SETTINGS)" HOLD_OPTIONS="$(PNR_HOLD_OPTIONS)" \
+		$(PNR_RUN) eco/anchoveta_dir_eco.tcl > $(ECO)/eco.log 2>&1 || { tail -40 $(ECO)/eco.log; exit 1; }; \
+		grep -h '^eco: ' $(ECO)/eco.log | sed 's/^eco: /eco anchoveta_dir: /'; \
+		echo "eco anchoveta_dir: in $$(($$(date +%s) - start)) s"
+
+$(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
+	@test -f $@
+
+$(eval $(call stream_rules,anchoveta_dir_eco,anchoveta_dir))
+
+# Timing models of both revisions of the top, one session a corner
+define top_view_rules
+build/$(1)/anchoveta_dir_%.lib: $$(call stamp,build/$(1)/final.odb flow/views.tcl $(2) \
+		$$(call route_inputs,anchoveta_dir))
+	@LEVEL=anchoveta_dir BUILD=build/$(1) VIEW_STAGE=final VIEW_SDC=$(2) CORNER=$$(corner_$$*) \
+		$$(PNR_RUN) flow/views.tcl > build/$(1)/views_$$*.log 2>&1 || { tail -20 build/$(1)/views_$$*.log; exit 1; }
+	@echo "views $(1): $$* view"
+
+.PHONY: views-$(1)
+views-$(1): $$(patsubst %,build/$(1)/anchoveta_dir_%.lib,slow typical fast)
+endef
+
+$(eval $(call top_view_rules,anchoveta_dir,constraints/anchoveta_dir_func.sdc))
+$(eval $(call top_view_rules,anchoveta_dir_eco,$(ECO)/anchoveta_dir_func.sdc))
+
+.PHONY: eco layout-anchoveta_dir_eco
+layout-anchoveta_dir_eco: $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds $(ECO)/final.png
+eco: layout-anchoveta_dir_eco
+
 .PHONY: views-dir_slice signoff-layout
 views-dir_slice: build/dir_slice/final.lef $(patsubst %,build/dir_slice/dir_slice_%.lib,slow typical fast)
 
-signoff-layout: layout-dir_slice views-dir_slice layout-anchoveta_dir build/anchoveta_dir/bumps.toml
+signoff-layout: layout-dir_slice views-dir_slice layout-anchoveta_dir build/anchoveta_dir/bumps.toml \
+	layout-anchoveta_dir_eco views-anchoveta_dir views-anchoveta_dir_eco

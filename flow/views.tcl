@@ -1,14 +1,22 @@
-# Slice timing view of one corner
+# Timing view of one corner
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
 set stage $::env(VIEW_STAGE)
+set sdc [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "constraints/${level}_func.sdc"}]
 source flow/settings/$level.tcl
+
+# Read the routed blocks by their view of this corner
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set role [dict get {SS slow TT typical FF fast} $corner]
+if {$stage eq "final" && [info exists block_views]} {
+    set block_libs [lmap view $block_views {string cat $view _ $role .lib}]
+}
 source flow/liberty.tcl
 read_db $build/$stage.odb
 
 # Time the ports without the driving cells, which the model would count twice
-set source [open constraints/${level}_func.sdc]
+set source [open $sdc]
 set views [open $build/views.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* $line]} {
@@ -18,9 +26,8 @@ foreach line [split [read $source] \n] {
 close $source
 close $views
 
-# Time the placed slice with ideal clocks and estimated wires, the routed one
+# Time a placed level with ideal clocks and estimated wires, a routed one
 # with its tree and extracted wires
-set role [dict get {SS slow TT typical FF fast} $corner]
 if {$stage eq "placed"} {
     read_sdc $build/views.sdc
     source $kit/setRC.tcl
