@@ -27,6 +27,12 @@ modes = ["func"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["core0_req_addr[0]", "core0_req_addr[1]", "core0_req_addr[2]", "core0_req_addr[3]", "core0_req_addr[4]", "core0_req_addr[5]", "core1_req_addr[0]", "core1_req_addr[1]", "core1_req_addr[2]", "core1_req_addr[3]", "core1_req_addr[4]", "core1_req_addr[5]"]
+reason = "requests name whole 64-byte lines, so the byte offset in address bits 5:0 is ignored, as the port contract states"
+
 # Slice partition, hardened
 [[macro]]
 name = "dir_slice"
