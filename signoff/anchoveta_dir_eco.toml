@@ -1,0 +1,97 @@
+# Cluster top after the floorplan revision, made by ECO
+include = ["signoff/anchoveta_dir.limits.toml", "signoff/anchoveta_dir.bumps.toml"]
+design = "design.json"
+patience = 4
+
+# Slice timing views: the routed ones by default, the placed ones for early runs
+[vars]
+slice_views = "dir_slice"
+
+[files]
+synth = "build/anchoveta_dir/synth.v"
+def = "build/anchoveta_dir_eco/final.def"
+gds = "build/anchoveta_dir_eco/final.gds"
+
+# Late change: the frozen top's layout with its clock tree and logic
+[frozen]
+start = "build/anchoveta_dir/final.odb"
+keep = ["ports", "logic", "clock_tree", "outline"]
+reason = "the floorplan revision is made by ECO on the routed top: the memory link moves to the south edge and the core links take 555 ps outside, with the partitions, the clock tree and the RTL frozen"
+
+[[mode]]
+name = "func"
+sdc = ["build/anchoveta_dir_eco/anchoveta_dir_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/anchoveta_dir_shift.sdc"]
+
+# Scan ports in functional operation, where scan_en is held low
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["core0_req_addr[0]", "core0_req_addr[1]", "core0_req_addr[2]", "core0_req_addr[3]", "core0_req_addr[4]", "core0_req_addr[5]", "core1_req_addr[0]", "core1_req_addr[1]", "core1_req_addr[2]", "core1_req_addr[3]", "core1_req_addr[4]", "core1_req_addr[5]"]
+reason = "requests name whole 64-byte lines, so the byte offset in address bits 5:0 is ignored, as the port contract states"
+
+# Slice partition, hardened
+[[macro]]
+name = "dir_slice"
+lef = "build/dir_slice/dir_slice.lef"
+gds = "build/dir_slice/final.gds"
+lib = { slow = "build/dir_slice/${slice_views}_slow.lib", typical = "build/dir_slice/${slice_views}_typical.lib", fast = "build/dir_slice/${slice_views}_fast.lib" }
+
+# Macros inside the slices, with the project's plain-write models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mem_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the layout flow"
+
+# Activity for power from the sustained workload's measured window
+[power]
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
+
+# Mutants
+[[mutants.keep]]
+module = "clock_gate"
+reason = "the wrapper only instantiates the kit's clock-gate cell, whose latch and gate are not the project's logic"
+
+# Core links after the floorplan revision, which lengthens the mesh links
+[[timing.port]]
+name = ["core0_*", "core1_*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+# Cells that the change may add or move, as a share of the top's
+[[goal]]
+figure = "eco_changed_cells_pct"
+value = "100.0 * (cells_added + cells_moved) / placed_cells"
+max = 8.0
