@@ -155,6 +155,21 @@ def check_pins(design, expected, top_layer):
     print(f"check: {len(design['pins'])} pins on their edges, at or under {top_layer}")
 
 
+def check_moved_link(design, sizes, pattern, size):
+    """The revised floorplan's memory link: south edge, between the slices and the keep-out."""
+    die = design["die"]
+    slices_east = max(placed_box(c, sizes)[2] for c in design["components"].values() if c[0] == "dir_slice")
+    names = [name for name in design["pins"] if re.fullmatch(pattern, name)]
+    if not names:
+        raise Failed(f"no pin matches {pattern}")
+    for name in names:
+        layer, x, y = design["pins"][name]
+        if not slices_east <= x <= die[2] - size:
+            raise Failed(f"pin {name} at x = {x:.3f} um is outside the south edge from the slices "
+                         f"({slices_east:.3f} um) to the keep-out ({die[2] - size:.3f} um)")
+    print(f"check: {len(names)} memory link pins on the south edge between {slices_east:.3f} and {die[2] - size:.3f} um")
+
+
 def check_slice_macros(design, sizes, halo):
     data = sorted((c[2], name, c) for name, c in design["components"].items() if c[0] == "fakeram_256x128")
     if len(data) != 8:
@@ -215,7 +230,7 @@ def trace_chains(design, count, through_slices):
         for current in found:
             for item, pin in design["nets"][current]:
                 master = components.get(item, ("",))[0]
-                if pin == "A" and master.startswith(("BUF", "INV", "HB")):
+                if pin == "A" and master.startswith(("BUF", "INV", "CKINV", "HB")):
                     following = driven.get((item, "Y"))
                     if following and following not in found:
                         found.append(following)
@@ -263,6 +278,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", help="default signoff/LEVEL.limits.toml")
+    parser.add_argument("--revision", choices=["base", "eco"], default="base",
+                        help="eco: the revised floorplan, with the memory link on the south edge")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -272,7 +289,7 @@ def main():
             if name.startswith(("asap7sc7p5t_28_", "fakeram"))]
     lefs += settings.get("block_lefs", "").split()
     sizes = read_lef_sizes(lefs)
-    print(f"check: {args.level} from {args.def_path}")
+    print(f"check: {args.level} ({args.revision}) from {args.def_path}")
 
     try:
         routed_to = settings["routing_layers"].split("-")[1]
@@ -286,8 +303,11 @@ def main():
             check_slice_macros(design, sizes, float(settings["macro_row_halo"]))
             cells = trace_chains(design, 2, False)
         else:
-            check_pins(design, [(r"core[01]_.*", "top"), (r"mem_.*", "right"),
+            memory_edge = "bottom" if args.revision == "eco" else "right"
+            check_pins(design, [(r"core[01]_.*", "top"), (r"mem_.*", memory_edge),
                                 (r"(clk|rst|scan)_.*", "left")], top_layer)
+            if args.revision == "eco":
+                check_moved_link(design, sizes, r"mem_.*", float(settings["keepout_size"]))
             check_top_macros(design, sizes)
             check_keepout(design, sizes, float(settings["keepout_size"]))
             cells = trace_chains(design, 2 * SLICES + 4, True)

@@ -190,8 +190,8 @@ def clocks(level, timing, def_path):
     return passed, "; ".join(parts)
 
 
-def ir_drop(level, folder):
-    path = os.path.join(folder, level, "report.json")
+def ir_drop(level, folder, report_name=None):
+    path = os.path.join(folder, report_name or level, "report.json")
     if not os.path.exists(path):
         raise CannotRun(f"no {path}")
     with open(path) as text:
@@ -227,6 +227,8 @@ def main():
     parser.add_argument("--top-def", help="default build/anchoveta_dir/STAGE.def")
     parser.add_argument("--timing", help="figures of the flat timing, default build/checks/timing/STAGE")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off reports")
+    parser.add_argument("--top-report", default="anchoveta_dir",
+                        help="the top's sign-off report under that folder, anchoveta_dir_eco for the revision")
     args = parser.parse_args()
 
     lefs = [os.path.join(KIT_LEF, name) for name in sorted(os.listdir(KIT_LEF)) if name.startswith(("asap7sc7p5t_28_", "fakeram"))]
@@ -272,7 +274,7 @@ def main():
     drops = {}
     for level in LEVELS:
         try:
-            drops[level] = ir_drop(level, args.signoff)
+            drops[level] = ir_drop(level, args.signoff, args.top_report if level == "anchoveta_dir" else None)
             for rail, value in drops[level].items():
                 print(f"targets: {level} {rail} static drop {value:.3f}%")
         except CannotRun as reason:

@@ -60,11 +60,16 @@ foreach port [get_ports {clk_core clk_mem}] {
     set fanout [expr {max($fanout, [llength [get_pins -of_objects [get_nets -of_objects $port]]])}]
 }
 set clock_tree_built [expr {$fanout <= 16}]
-read_sdc constraints/${level}_$mode.sdc
+# A revision of the level may bring its own constraints for a mode
+set sdc constraints/${level}_$mode.sdc
+if {[info exists ::env(SDC_$mode)]} {
+    set sdc $::env(SDC_$mode)
+}
+read_sdc $sdc
 if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-puts "flat: $mode constraints at the $role corner, [expr {$clock_tree_built ? "propagated" : "ideal"}] clocks"
+puts "flat: $mode constraints from $sdc at the $role corner, [expr {$clock_tree_built ? "propagated" : "ideal"}] clocks"
 
 # Give the SRAMs the derate of their typical-only view, as the slice's constraints do
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
