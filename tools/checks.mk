@@ -74,3 +74,68 @@ check-flat: $(if $(filter placed,$(CHECK_STAGE)),$(foreach level,dir_slice ancho
 # The clock figures come from the last flat timing run.
 check-targets:
 	@$(PYTHON) scripts/check_targets.py --stage $(CHECK_STAGE) --timing $(CHECKS)/timing/$(CHECK_STAGE) --signoff build/signoff
+
+# Revision by ECO: the same checks on its layout, constraints and report
+ECO_DEF := build/anchoveta_dir_eco/final.def
+.PHONY: checks-eco check-scan-eco check-flat-eco check-targets-eco check-floorplan-eco
+checks-eco: check-floorplan-eco check-scan-eco check-flat-eco check-targets-eco
+
+check-floorplan-eco:
+	$(PYTHON) scripts/check_floorplan.py --level anchoveta_dir --revision eco --def $(ECO_DEF) \
+		--settings flow/settings/anchoveta_dir.tcl
+
+check-scan-eco:
+	@$(MAKE) --no-print-directory check-scan-anchoveta_dir SCAN_DEF_anchoveta_dir=$(ECO_DEF)
+
+check-flat-eco:
+	@mkdir -p $(CHECKS)/timing/eco
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+		echo "check flat: anchoveta_dir_eco $$mode $$corner"; \
+		log=$(CHECKS)/timing/eco/anchoveta_dir_$${mode}_$$corner.log; \
+		LEVEL=anchoveta_dir MODE=$$mode CORNER=$$corner OUT=$(CHECKS)/timing/eco THREADS=$(CHECK_THREADS) \
+			NETLIST=build/anchoveta_dir_eco/final.v SPEF=build/anchoveta_dir_eco/final.spef \
+			SLICE_NETLIST=build/dir_slice/final.v SLICE_SPEF=build/dir_slice/final.spef \
+			SDC_func=build/anchoveta_dir_eco/anchoveta_dir_func.sdc \
+			$(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+		grep -h -E '^flat:|^Error' $$log; \
+	done; done; exit $$status
+
+check-targets-eco:
+	@$(PYTHON) scripts/check_targets.py --top-def $(ECO_DEF) --timing $(CHECKS)/timing/eco --signoff build/signoff \
+		--top-report anchoveta_dir_eco
+
+# Each own check on its bad input from tests/cases, where it must fail for
+# the planted fault. A check that passes there, or fails for another
+# reason, is a miss.
+CASES := $(CHECKS)/cases
+case_run = log=$(CASES)/$(1).log; \
+	if { $(2); } > $$log 2>&1; then echo "check cases: $(1): MISS, the check passed"; status=1; \
+	elif grep -q -E '$(3)' $$log; then echo "check cases: $(1): caught ($$(grep -h -o -m1 -E '$(3)' $$log))"; \
+	else echo "check cases: $(1): MISS, it failed for another reason, see $$log"; status=1; fi
+case_rtl := $(filter-out rtl/top/invalidation_merge.sv,$(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)) $(CASES)/invalidation_merge.sv
+
+.PHONY: check-cases
+check-cases:
+	@mkdir -p $(CASES)
+	@cat flow/settings/dir_slice.tcl tests/cases/dir_slice_routed_to_m7.tcl > $(CASES)/dir_slice_routed_to_m7.tcl
+	@sed -f tests/cases/reset_x_inv_mask.sed rtl/top/invalidation_merge.sv > $(CASES)/invalidation_merge.sv
+	@cmp -s rtl/top/invalidation_merge.sv $(CASES)/invalidation_merge.sv && { echo "check cases: the reset case changed nothing"; exit 1; } || true
+	@sed -f tests/cases/flat_timing_short_period.sed constraints/anchoveta_dir_func.sdc > $(CASES)/short_period.sdc
+	@$(PNR_RUN) tests/cases/scan_enable_cut.tcl > $(CASES)/scan_enable_cut_make.log 2>&1
+	@$(PNR_RUN) tests/cases/targets_wide_channel.tcl > $(CASES)/targets_wide_channel_make.log 2>&1
+	@$(PYTHON) tests/cases/eco_pin_in_keepout.py $(ECO_DEF) $(CASES)/eco_pin_in_keepout.def
+	@status=0; \
+	$(call case_run,floorplan_routed_to_m7,$(PYTHON) scripts/check_floorplan.py --level dir_slice \
+		--def build/dir_slice/placed.def --settings $(CASES)/dir_slice_routed_to_m7.tcl,the flow routes to M7); \
+	$(call case_run,floorplan_eco_pin_in_keepout,$(PYTHON) scripts/check_floorplan.py --level anchoveta_dir \
+		--revision eco --def $(CASES)/eco_pin_in_keepout.def --settings flow/settings/anchoveta_dir.tcl,outside the south edge); \
+	$(call case_run,scan_enable_cut,$(MAKE) --no-print-directory check-scan-dir_slice \
+		SCAN_DEF_dir_slice=$(CASES)/scan_enable_cut.def,scan: FAIL); \
+	$(call case_run,reset_x_inv_mask,$(MAKE) --no-print-directory check-reset RESET_RTL="$(case_rtl)",reset: FAIL); \
+	$(call case_run,flat_timing_short_period,LEVEL=anchoveta_dir MODE=func CORNER=slow OUT=$(CASES)/flat \
+		THREADS=$(CHECK_THREADS) NETLIST=build/anchoveta_dir/final.v SPEF=build/anchoveta_dir/final.spef \
+		SLICE_NETLIST=build/dir_slice/final.v SLICE_SPEF=build/dir_slice/final.spef \
+		SDC_func=$(CASES)/short_period.sdc $(PNR_RUN) scripts/flat_timing.tcl,negative slack); \
+	$(call case_run,targets_wide_channel,$(PYTHON) scripts/check_targets.py --stage placed \
+		--top-def $(CASES)/targets_wide_channel.def,channels: FAIL.*); \
+	exit $$status
