@@ -83,4 +83,17 @@ set crossing_ports {core0_* core1_*}
 set crossing_slew 200
 set layer_adjustment 0.25
 set route_seed 1
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Fill
+# The spine is sized by its wires, so over 90% of the top's rows are empty.
+# Plain fillers of one or two sites took 4.9 million instances there, and a
+# sign-off run on that layout ran out of memory. Decaps of up to 22 sites, in
+# the threshold voltage of the cell beside each gap, fill the rows with far
+# fewer instances. The top routes from M2 up, so the decaps' M1 shapes meet
+# no signal wire.
+set filler_cells {}
+foreach vt {R L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${size}_ASAP7_75t_$vt
+    }
+}
