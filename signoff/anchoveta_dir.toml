@@ -60,6 +60,21 @@ from = ["rst_core_n", "rst_mem_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_memory_bridge.u_port.draining", "u_memory_bridge.u_request_fifo.read_gray", "u_memory_bridge.u_request_fifo.write_gray", "u_memory_bridge.u_response_fifo.read_gray", "u_memory_bridge.u_response_fifo.write_gray"]
+reason = "Gray-coded pointers of the memory bridge's FIFOs and its drain flag, each bit into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_core_reset.q"]
+reason = "the synchronized core-domain reset clears the memory side's core-running synchronizer asynchronously and is released through it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_memory_bridge.u_request_fifo.g_entry[*].entry_data", "u_memory_bridge.u_response_fifo.g_entry[*].entry_data"]
+reason = "FIFO words, read only from entries that the synchronized write pointer shows written, and written only to entries that the synchronized read pointer shows free"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
