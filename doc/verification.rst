@@ -164,8 +164,9 @@ Runs
        whose next requests follow the range write at once, a refused size
        code, and case ``range_owner_on_link1``.
    * - ``+test=victims``
-     - Cases ``cache_replacement_order``, ``dirty_victim_trackers`` and
-       ``memory_merge_round_robin`` in every slice, then eight owners in one
+     - Cases ``cache_replacement_order``, ``dirty_victim_trackers``,
+       ``memory_merge_round_robin`` and ``directory_replacement_order`` in
+       every slice, then eight owners in one
        directory set, 16 misses at once on one slice with slow memory, several
        misses on one line, then random traffic on crowded sets.
    * - ``+test=resize``
@@ -326,6 +327,45 @@ binary with the plusargs of the table.
    * - ``+watchdog_us=T``
      - watchdog, default 400
 
+Own checks
+----------
+
+The sign-off command judges the bench, the netlists and the layouts. The
+project's own scripts cover what it does not: the scan chains, unknown values
+after reset, timing across the hierarchy and the layout targets of the
+specification. ``make checks`` runs them on the base top and ``make
+checks-eco`` on the late change. Each check has a bad input in
+``tests/cases``, and ``make check-cases`` counts the check as working only
+when it fails there for the planted fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 32 44
+
+   * - check
+     - script
+     - bad input and the failure it must give
+   * - floorplan and scan stitching (CI)
+     - ``scripts/check_floorplan.py``
+     - ``dir_slice_routed_to_m7.tcl``: the slice routed above M6.
+       ``eco_pin_in_keepout.py``: a memory link pin under the keep-out.
+   * - scan shift through every chain
+     - ``scripts/scan_chains.tcl``, ``tb/scan_shift_tb.sv``
+     - ``scan_enable_cut.tcl``: one flop's scan enable tied low, which only a
+       shift shows
+   * - no unknown control output after reset
+     - ``tb/reset_x_tb.sv``
+     - ``reset_x_inv_mask.sed``: the invalidation mask driven while no
+       invalidation is sent
+   * - flat timing across the hierarchy
+     - ``scripts/flat_timing.tcl``
+     - ``flat_timing_short_period.sed``: ``clk_core`` at 770 ps
+   * - layout targets: utilization, channels, aspect, keep-out, SLVT share,
+       clock skew and insertion, IR split
+     - ``scripts/check_targets.py``
+     - ``targets_wide_channel.tcl``: a 15 um channel and a cell in the
+       keep-out
+
 Results
 -------
 
@@ -351,36 +391,60 @@ simulation together. Line coverage, last measured at the first landing, is
      -
 
 The mutants check catches 28 of 30 mutants drawn over all modules (at least
-26 needed) and 16 of 20 in control logic (at least 14). The survivors below
-change no output, or change one that the specification leaves free.
+26 needed) and 17 of 20 in control logic (at least 14), in a mutants run of
+the top after the case ``directory_replacement_order`` was added. That case
+catches one former survivor. The five that remain change no output, or change
+one that the specification leaves free, as argued below. The arguments were
+checked by running all twelve runs on a copy of the RTL with all five
+mutations applied by hand, which passed, but they are not proved.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - survivor
-     - reason
-   * - ``slice_walker.sv`` line 98, ``row`` cleared only while ``start`` is low
-     - The walker clears its row in its first idle cycle. The next
-       ``walk_start`` comes at least four cycles after ``walk_done``, because
-       the configuration unit must first answer the packet and accept another.
+     - status
+   * - ``slice_walker.sv`` line 98, ``row`` cleared while ``start`` is low
+     - Equivalent. The mutant clears ``row`` in the walker's first idle cycle
+       after a walk instead of at the next ``walk_start``. The row is read only
+       while the walker steps, and every walk still begins at row 0 unless
+       ``start`` arrives in that first idle cycle. It never does, because the
+       configuration unit registers ``walk_done``, answers the packet and takes
+       another before it sends ``walk_start``, which the slice registers again.
+       The walker therefore idles at least four cycles with ``start`` low.
    * - ``slice_rsp_out.sv`` line 67, ``rsp_data`` loaded in every cycle
-     - The top's response buffer takes ``rsp_data`` only with ``rsp_valid``,
-       and the merge sets ``coreN_rsp_data`` to 0 for statuses other than data.
-   * - ``slice_tracker.sv`` line 158, ``count`` cleared on the other outcomes
-     - The beat count is 0 whenever a tracker issues an operation, because
-       four beats wrap it and an acknowledge or memory read completes only
-       on its fourth.
-   * - ``slice_pipeline.sv`` line 1017, directory pseudo-LRU written by a
-       replayed reissue
-     - The replay touches the way that its tracker holds, which victim choice
-       skips anyway. The specification does not say which operations update
-       the directory's replacement state, so no check at the ports may rely on it.
+     - Equivalent at the ports of ``anchoveta_dir``. The mutant changes
+       ``rsp_data`` only in cycles in which ``rsp_valid`` is low. The top's
+       response buffer stores a beat only with ``rsp_valid``, and passes
+       ``rsp_data`` to the merge only while it is empty and ``rsp_valid`` is
+       high, so no register of the top takes the changed value. The
+       :doc:`interface` document does not define ``rsp_data`` of ``dir_slice``
+       while ``rsp_valid`` is low.
+   * - ``slice_tracker.sv`` line 158, beat count cleared on the other outcomes
+       instead of a memory read
+     - Equivalent. A tracker reaches an outcome only after its invalidation or
+       memory wait state, and leaves each with the count at 0. A dirty
+       acknowledge and read data are four beats, which wrap the count, a clean
+       acknowledge does not count, and the restart pulse clears it. Under the
+       rules for the cores only the owner answers dirty, so no tracker takes
+       two dirty answers. Clearing a count that is already 0 changes nothing.
+   * - ``slice_pipeline.sv`` line 1017, no reissue updates the directory
+       pseudo-LRU
+     - Caught by case ``directory_replacement_order`` in ``+test=victims``.
+       The mutant takes the reissue out of the pseudo-LRU update, so a line
+       that a recall or invalidation hands to a new owner is never marked as
+       used. The case fills a directory set in every slice, gives the line of
+       way 0 to a new owner, and allocates a fifth line. The tree must then
+       evict way 2. With the mutant in slice 0, that slice evicts the new
+       owner's line and the run fails.
    * - ``memory_chain_stage.sv`` line 46, column 1 pointer moved while locked
-     - While a write packet holds the stage, only its source can be granted,
-       and the pointer already points past that source since the first beat.
+     - Equivalent. While a write packet holds the stage, only its source can be
+       granted. Its first beat was taken unlocked and set the pointer past that
+       source, so each locked take writes the same value again.
    * - ``slice_trackers.sv`` line 115, tracker 3's victim beats taken without
        ``victim_valid``
-     - A victim tracker enters its victim state in the cycle that the first
-       victim beat arrives and leaves it on the fourth, so it never sees a
-       stale beat.
+     - Equivalent. The change matters only while the tracker is in its victim
+       state. The tracker is allocated in the cycle that the data sequence
+       reads the first victim beat, so it enters that state with the first
+       beat, the four beats follow in consecutive cycles, and it leaves on the
+       fourth. ``victim_valid`` is high in every cycle of that state.

@@ -507,6 +507,7 @@ module anchoveta_dir_tb;
   `include "dr17_write_in_flight.svh"
   `include "dr18_first_cycle.svh"
   `include "cache_replacement_order.svh"
+  `include "directory_replacement_order.svh"
   `include "dirty_victim_trackers.svh"
   `include "memory_merge_round_robin.svh"
   `include "range_owner_on_link1.svh"

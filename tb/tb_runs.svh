@@ -239,6 +239,7 @@
     cache_replacement_order();
     dirty_victim_trackers();
     memory_merge_round_robin();
+    directory_replacement_order();
 
     // Eight owners in one directory set
     for (int i = 0; i < 8; i++) begin
