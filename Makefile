@@ -8,7 +8,7 @@ include tools/checks.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: all ci model function early signoff
+.PHONY: all ci model function early signoff handoff
 
 all: place-dir_slice place-anchoveta_dir
 
@@ -21,6 +21,7 @@ function:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/dir_slice.toml --only lock,design,bench --out build/ci/dir_slice_function
 	$(SIGNOFF) run signoff/anchoveta_dir.toml --only lock,design,bench,coverage,mutants --out build/ci/anchoveta_dir_function
+	$(SIGNOFF) run signoff/anchoveta_dir_eco.toml --only lock --out build/ci/anchoveta_dir_eco_lock
 
 # Constraints and taps before routing, on every level
 early: build/dir_slice/placed.def build/anchoveta_dir/placed.def
@@ -30,8 +31,31 @@ early: build/dir_slice/placed.def build/anchoveta_dir/placed.def
 # Everything that CI runs on a landing
 ci: function place-dir_slice equiv-dir_slice place-anchoveta_dir early check-floorplan-dir_slice check-floorplan-anchoveta_dir
 
-# Every level from a clean checkout to GDS, the sign-off command and the own checks
+# Every level and the revision by ECO from a clean checkout to GDS, the sign-off
+# command and the own checks. A failed run does not stop the later ones, and
+# the target fails at the end.
 signoff: signoff-layout
-	$(SIGNOFF) run signoff/dir_slice.toml
-	$(SIGNOFF) run signoff/anchoveta_dir.toml
-	$(MAKE) checks
+	@status=0; \
+	$(SIGNOFF) run signoff/dir_slice.toml || status=1; \
+	$(SIGNOFF) run signoff/anchoveta_dir.toml || status=1; \
+	$(SIGNOFF) run signoff/anchoveta_dir_eco.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) checks-eco || status=1; \
+	exit $$status
+
+# Hand-off views of both revisions: GDS, DEF, netlists, SPEF, SDC, the slice's
+# abstract and timing views, the top's timing views and the ECO script
+HANDOFF := build/handoff
+handoff: signoff-layout
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dir_slice $(HANDOFF)/anchoveta_dir $(HANDOFF)/anchoveta_dir_eco
+	@cp build/dir_slice/final.gds build/dir_slice/final.def build/dir_slice/final.v build/dir_slice/final.spef \
+		build/dir_slice/final.lef build/dir_slice/dir_slice_slow.lib build/dir_slice/dir_slice_typical.lib \
+		build/dir_slice/dir_slice_fast.lib constraints/dir_slice_func.sdc constraints/dir_slice_shift.sdc $(HANDOFF)/dir_slice
+	@cp build/anchoveta_dir/final.gds build/anchoveta_dir/final.def build/anchoveta_dir/final.v \
+		build/anchoveta_dir/final.spef build/anchoveta_dir/anchoveta_dir_*.lib constraints/anchoveta_dir_func.sdc \
+		constraints/anchoveta_dir_shift.sdc $(HANDOFF)/anchoveta_dir
+	@cp build/anchoveta_dir_eco/final.gds build/anchoveta_dir_eco/final.def build/anchoveta_dir_eco/final.v \
+		build/anchoveta_dir_eco/final.spef build/anchoveta_dir_eco/anchoveta_dir_*.lib \
+		build/anchoveta_dir_eco/anchoveta_dir_func.sdc constraints/anchoveta_dir_shift.sdc \
+		eco/anchoveta_dir_eco.tcl eco/settings.tcl eco/mem_pins.py eco/anchoveta_dir_func.sdc.patch $(HANDOFF)/anchoveta_dir_eco
+	@echo "handoff: views of dir_slice, anchoveta_dir and anchoveta_dir_eco in $(HANDOFF)"
