@@ -5,7 +5,8 @@ Each row is a case that breaks the plan when it is worked through step by step,
 with its severity, the fix now in the :doc:`specification` and the test or run
 that covers it. The first two tables are the reviews of the plan. The third
 holds cases that the protocol models and the RTL brought up later, in the same
-form.
+form. The fourth holds the cases of the late change, which moved the memory
+link after the base was routed.
 
 Directed cases are named after their row and run in ``+test=directed``,
 ``+test=reset_core`` or ``+test=reset_mem``. The counterexamples of the
@@ -261,3 +262,42 @@ on the current RTL unless its row says otherwise.
        size estimate.
      - not covered. ``+test=workload`` spreads its reads over the slices and
        measures 1.000.
+
+.. list-table:: Late change
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-22
+     - The 314 memory link pins move to the 32.2 um of south edge between the
+       south-east slice (x 836.89 um) and the keep-out (x 869.09 um). Four M7
+       tracks apart, as the core-link pins stand, and clear of the M7 strap
+       pairs every 10.8 um, about 110 of them fit.
+     - high
+     - The pins take every second free track of M5 and M7, 440 places. Their
+       wires run only a few um to the port cells above them, so the coupling
+       that set the core-link spacing does not arise.
+     - ``make check-floorplan-eco``, the revision's sign-off run
+   * - DR-23
+     - A memory response bit now enters 250 to 300 um from its port register
+       at the east end of the spine, through the input cell that hold repair
+       had made a delay cell when the pin was next to the register. After
+       the first route of the buffered nets, ``rsp_data_pin[43]`` missed setup
+       by 46 ps at the slow corner.
+     - high
+     - Setup repair on the extracted wires after each route of the ECO, for
+       up to three rounds.
+     - the revision's sign-off run (slack), runs/eco_first.rst
+   * - DR-24
+     - Repaired on wires estimated from the placement, the 220 um link wires
+       over the slices read 92 ps short at ``core1_rsp_data[87]`` and showed
+       1,455 slew and capacitance misses that the extracted layout does not
+       have. The repair then added 868 buffers and resized 1,862 cells.
+     - medium
+     - Every net keeps its extracted parasitics from the base, and only the
+       unrouted nets of the moved pins are buffered for length.
+     - runs/eco_first.rst

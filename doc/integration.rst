@@ -2,8 +2,8 @@ Integration notes
 =================
 
 Anchoveta-DIR is one of the eight cluster blocks of the chip. Each block is a
-hard macro of 905.85 x 574.56 um with its pins on the north, east and west
-edges, a 40 x 40 um keep-out at its south-east corner for the chip's thermal
+hard macro of 909.09 x 574.56 um with its pins on the north, east and west
+edges (north, south and west after the late change), a 40 x 40 um keep-out at its south-east corner for the chip's thermal
 sensor and process monitor, and two clocks. These notes give what chip
 integration must provide around it and what it receives. The behaviour at the
 ports is specified in the :doc:`interface` document.
@@ -21,27 +21,27 @@ Pins
      - layer
    * - north
      - ``core0_*`` (link 0, cores 0 to 7)
-     - x 216.98 to 408.02
+     - x 218.06 to 409.30
      - M7
    * - north
      - ``core1_*`` (link 1, cores 8 to 15)
-     - x 427.79 to 618.83
+     - x 429.78 to 621.01
      - M7
    * - east
-     - ``mem_*``
-     - y 222.16 to 352.40
+     - ``mem_*`` (base revision)
+     - y 268.50 to 313.55
      - M4 and M6
    * - west
      - ``clk_core``, ``clk_mem``, ``rst_core_n``, ``rst_mem_n``, ``scan_en``,
        ``scan_in[19:0]``, ``scan_out[19:0]``
-     - y 222.16 to 352.40
+     - y 222.30 to 352.28
      - M4 and M6
    * - south
-     - none in the base revision, ``mem_*`` after the late change
-     - x 833.65 to 865.85
+     - ``mem_*`` after the late change, none in the base revision
+     - x 837.90 to 868.08
      - M5 and M7
 
-The keep-out at x 865.85 to 905.85 and y 0 to 40 holds no cells and no routing
+The keep-out at x 869.09 to 909.09 and y 0 to 40 holds no cells and no routing
 on M1 to M7. Only the supply straps on M8 and M9 cross it. The block's signals
 use M7 and below and its grid takes M8 and M9, so no chip signal can cross the
 block.
@@ -138,17 +138,21 @@ Late change
 The chip floorplan revision is planned for. It lengthens the mesh links, so
 your side of each core-link port may take 555 ps instead of 445 ps. It moves
 the memory fabric stop, so the ``mem_*`` pins move to the south edge between
-x 833.65 and 865.85 um, west of the keep-out, with their budget unchanged at
-560 ps.
+x 837.90 and 868.08 um, west of the keep-out, with their budget unchanged at
+560 ps. Their order along the edge, west to east, is their old order on the
+east edge, north to south.
+
 The block is delivered again as the revision ``anchoveta_dir_eco``, made by ECO
-on the routed base. The slices, the outline and the clock tree are unchanged,
-so the clock insertion delay in the timing model stays the same.
+on the routed base. The slices, the outline, the core-link pins and the clock
+tree are unchanged, so the clock insertion delay in the timing model stays the
+same. Only the memory link's pins and timing arcs move.
 
 Hand-off
 --------
 
-The project's Makefile builds all views from a clean checkout. Both revisions
-are handed off.
+The project's Makefile builds all views from a clean checkout, and
+``make handoff`` collects them in ``build/handoff``, one folder for the slice
+and one for each revision of the top. Both revisions are handed off.
 
 .. list-table::
    :header-rows: 1

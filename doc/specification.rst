@@ -106,6 +106,12 @@ synthesis to bring ``dir_slice`` nearest 26,000 cells (see `Size`_). Clock gates
 tracker line buffers, the FIFO storage, the memory slots and chain stages, and
 the range table.
 
+The RTL is frozen at commit ``0247ff9``, the last RTL change, which the first
+full pass through routing and sign-off of both levels was built from. A later
+change to ``rtl/`` needs a reason from a sign-off report, a review finding or a
+failing test, and the run record of the run that follows it names that reason.
+The late change below leaves the RTL as it is.
+
 Targets
 -------
 
@@ -209,7 +215,9 @@ bits for each directory set. A victim is the lowest-numbered invalid way, or
 else the pseudo-LRU way. Cache ways that wait for a fill are neither hits nor
 victims. In the directory, ways that a tracker holds are skipped. If the
 pseudo-LRU way is not available, the lowest-numbered way that is takes its
-place, and if none is the request is replayed.
+place, and if none is the request is replayed. In the directory, every request
+that writes its entry in cycle 5, and every reissue, marks that way as the most
+recently used.
 
 All macros are single-port and sit behind wrappers. The tag word has no write
 mask, so an update writes back the whole 256-bit word that the operation read.
@@ -833,19 +841,19 @@ carry no cells.
    * - object
      - place (um)
    * - die
-     - 905.85 x 574.56, core 2.16 inside it
+     - 909.09 x 574.56, core 2.16 inside it
    * - south row (slices 4 to 7)
-     - y 2.16 to 218.16, x 2.16, 212.98, 423.79 and 634.61
+     - y 2.16 to 218.16, x 2.16, 213.84, 425.52 and 637.20
    * - spine
      - y 218.16 to 356.40
    * - north row (slices 0 to 3)
      - y 356.40 to 572.40, x as the south row
    * - east strip
-     - x 833.65 to 903.69
+     - x 836.89 to 906.93
    * - keep-out
-     - x 865.85 to 905.85, y 0 to 40
+     - x 869.09 to 909.09, y 0 to 40
    * - corridor for the late change
-     - x 833.65 to 865.85, from the spine to the south edge
+     - x 836.89 to 869.09, from the spine to the south edge
 
 The link pins are on the north edge over slices 1 and 2, the memory link pins on
 the east edge at the spine, and the clock, reset and scan pins on the west edge
@@ -873,10 +881,10 @@ The slice is routed to M6, and its supply pins are M6 straps.
    * - object
      - size and place (um)
    * - die
-     - 199.04 x 216.00, core 194.72 x 211.68 with a 2.16 margin
+     - 199.69 x 216.00, core 195.37 x 211.68 with a 2.16 margin
    * - data row
      - 8 x 16.72 x 84.0 along the far edge of the core, 4 pairs with
-       15.24 um channels
+       15.24 um channels, 0.216 um between pairs
    * - directory and tag macros
      - 4 x 16.72 x 42.0 and 33.25 x 46.8, below the data row
    * - logic band
@@ -885,8 +893,9 @@ The slice is routed to M6, and its supply pins are M6 straps.
 Slice outline
 ~~~~~~~~~~~~~
 
-The width comes from the data row, 8 x 16.72 um of macros and 4 x 15.24 um of
-shared channels, which gives a core 194.72 um wide. A channel is wider than
+The width comes from the data row, 8 x 16.72 um of macros, 4 x 15.24 um of
+shared channels and 3 x 0.216 um between the pairs, which gives a core
+195.37 um wide on the grid of sites. A channel is wider than
 14 um plus both macro halos, because shorter rows beside a macro get no taps.
 
 The height comes from the area at placement. The first synthesis gave
@@ -957,9 +966,9 @@ together, and the buses may take half of them. That needs 2,500 / (0.5 x (1 /
 0.048 + 1 / 0.064)) = 137.1 um, rounded up to 138.24 um.
 
 The slice columns sit on a 0.432 um grid, where rows and the slices' M5 pin
-tracks meet, at most 12 um apart, which makes the channels 11.78 um. The die
-is 4 x 199.04 + 3 x 11.78 + 70.04 + 2 x 2.16 = 905.85 um wide and 2 x 216.00 +
-138.24 + 2 x 2.16 = 574.56 um high, an aspect of 1.577. The east strip holds the
+tracks meet, at most 12 um apart, which makes the channels 11.988 um. The die
+is 4 x 199.69 + 3 x 11.99 + 70.04 + 2 x 2.16 = 909.09 um wide and 2 x 216.00 +
+138.24 + 2 x 2.16 = 574.56 um high, an aspect of 1.582. The east strip holds the
 40 um keep-out and the 32 um corridor west of it. A channel holds about 750
 vertical tracks on M3, M5 and M7, against about 1,050 link signals, which is
 why the link wires cross the slices instead.
@@ -1146,19 +1155,41 @@ Late change
 
 The chip floorplan revision lengthens the mesh links and moves the memory
 fabric stop. It is made by ECO on the routed top, as the revision
-``anchoveta_dir_eco`` with its own limits. The core-side input and output delay
-rises to 555 ps, and the memory link moves to the south edge, west of the
-keep-out, at its old budget of 560 ps. The partitions stay frozen, and the clock
-tree is frozen (no clock cell added, moved or resized). The ECO adds or moves
-at most 8% of the top's cells and stays equivalent to the frozen RTL.
+``anchoveta_dir_eco``. The core-side input and output delay rises to 555 ps,
+and the memory link moves to the south edge, west of the keep-out, at its old
+budget of 560 ps. The partitions stay frozen, and the clock tree is frozen (no
+clock cell added, moved or resized). The ECO adds or moves at most 8% of the
+top's cells and stays equivalent to the frozen RTL, so no RTL or test changes.
 
-The base design is built for it. The core-side port paths keep at least 130 ps
-of setup slack at the slow corner, so the 110 ps rise can close by sizing
-alone. The corridor west of the keep-out keeps free M5 and M7 tracks and spare
-cells for the 314 memory link signals, which need about 27% of its tracks. The
-``clk_mem`` port registers stay where they are, and are placed so that both the
-east pins and the later south pins (250 to 300 um away) fit the 652 ps left
-inside, less clock-to-output.
+The base design was built for it. The core-side port paths keep more than
+110 ps of setup slack at the slow corner, so the rise of the outside delay
+needs no repair there. The corridor between the south-east slice and the
+keep-out is free of cells and carries the memory link. The ``clk_mem`` port
+registers stay at the east end of the spine, and the 652 ps left inside the
+cycle, less clock-to-output, covers the 250 to 300 um to the south pins.
+
+The ECO is a script on the routed base database, which ``make eco`` runs on a
+copy. Its steps, in order:
+
+#. Hold every clock net and every cell that drives one, take out the fillers
+   and lock every placed cell.
+#. Place the 314 memory link pins on every second free M5 and M7 track of the
+   south edge from x 837.89 to 868.09 um, 1 um clear of the slice and of the
+   keep-out and clear of the supply straps, in their old order.
+#. Move each pin's port cell into the rows just above its pin, and unroute the
+   nets whose pins moved.
+#. Buffer the unrouted nets for slew, capacitance and a wire length of at most
+   150 um, with every other net on its extracted parasitics, and legalize the
+   new and moved cells alone.
+#. Route the changed nets, extract, and repair setup, hold, slew and
+   capacitance where they miss, for up to three rounds.
+#. Fill, check the grid and the wiring, and stop if any clock cell changed.
+
+The core-side budget is a patch in ``eco/`` that make applies to a copy of the
+functional constraints. The revision has its own sign-off configuration with
+the same limits, the 555 ps budget as its own target, a ``[frozen]`` table that
+keeps the ports, the logic, the clock tree and the outline of the base, and a
+goal that added and moved cells stay within 8% of the top's.
 
 Protocol models
 ---------------
