@@ -21,7 +21,7 @@ function:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/dir_slice.toml --only lock,design,bench --out build/ci/dir_slice_function
 	$(SIGNOFF) run signoff/anchoveta_dir.toml --only lock,design,bench,coverage,mutants --out build/ci/anchoveta_dir_function
-	$(SIGNOFF) run signoff/anchoveta_dir_eco.toml --only lock --out build/ci/anchoveta_dir_eco_lock
+	$(SIGNOFF) run signoff/anchoveta_dir_eco.toml --only lock,design --out build/ci/anchoveta_dir_eco_function
 
 # Constraints and taps before routing, on every level
 early: build/dir_slice/placed.def build/anchoveta_dir/placed.def
