@@ -87,18 +87,20 @@ check-floorplan-eco:
 check-scan-eco:
 	@$(MAKE) --no-print-directory check-scan-anchoveta_dir SCAN_DEF_anchoveta_dir=$(ECO_DEF)
 
+# The slice is the base's, timed again so that the targets check finds both levels.
 check-flat-eco:
 	@mkdir -p $(CHECKS)/timing/eco
-	@status=0; for mode in func shift; do for corner in slow fast; do \
-		echo "check flat: anchoveta_dir_eco $$mode $$corner"; \
-		log=$(CHECKS)/timing/eco/anchoveta_dir_$${mode}_$$corner.log; \
-		LEVEL=anchoveta_dir MODE=$$mode CORNER=$$corner OUT=$(CHECKS)/timing/eco THREADS=$(CHECK_THREADS) \
-			NETLIST=build/anchoveta_dir_eco/final.v SPEF=build/anchoveta_dir_eco/final.spef \
-			SLICE_NETLIST=build/dir_slice/final.v SLICE_SPEF=build/dir_slice/final.spef \
-			SDC_func=build/anchoveta_dir_eco/anchoveta_dir_func.sdc \
+	@status=0; for level in dir_slice anchoveta_dir; do for mode in func shift; do for corner in slow fast; do \
+		echo "check flat: $$level (revision) $$mode $$corner"; \
+		log=$(CHECKS)/timing/eco/$${level}_$${mode}_$$corner.log; \
+		netlist=build/anchoveta_dir_eco/final.v; spef=build/anchoveta_dir_eco/final.spef; \
+		revision_sdc=SDC_func=build/anchoveta_dir_eco/anchoveta_dir_func.sdc; \
+		if [ $$level = dir_slice ]; then netlist=build/dir_slice/final.v; spef=build/dir_slice/final.spef; revision_sdc=; fi; \
+		env $$revision_sdc LEVEL=$$level MODE=$$mode CORNER=$$corner OUT=$(CHECKS)/timing/eco THREADS=$(CHECK_THREADS) \
+			NETLIST=$$netlist SPEF=$$spef SLICE_NETLIST=build/dir_slice/final.v SLICE_SPEF=build/dir_slice/final.spef \
 			$(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 		grep -h -E '^flat:|^Error' $$log; \
-	done; done; exit $$status
+	done; done; done; exit $$status
 
 check-targets-eco:
 	@$(PYTHON) scripts/check_targets.py --top-def $(ECO_DEF) --timing $(CHECKS)/timing/eco --signoff build/signoff \
