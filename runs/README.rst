@@ -5,7 +5,8 @@ Each row is a run that decided something. Slack is at the slow corner in
 ``func`` unless noted, hold at the fast corner. Paths through the SRAMs are
 estimates, because the macros have typical timing views only. Records of the
 runs are in the files named in the last column, and ``signoff.csv`` holds the
-figures that the sign-off command compares with every later run.
+figures that the sign-off command compares with every later run. The layout
+pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +99,59 @@ figures that the sign-off command compares with every later run.
      - 0 (router)
      - 67,756 cells, die 909.09 x 574.56 um
      - top_timing_first.rst
+   * - top whole run 1
+     - ``anchoveta_dir``
+     - ``f9a255d``
+     - whole run, stopped out of memory after 42 minutes; FAIL (structure)
+     - not reached
+     -
+     - not reached
+     - 0
+     - 0 (router)
+     - 4.93 million instances, 4.85 million of them fillers
+     - top_signoff.rst
+   * - top whole run 2
+     - ``anchoveta_dir``
+     - ``d7c8bde``
+     - whole run, stopped at DRC to restart; FAIL (crossings)
+     - slack check passes
+     - 0
+     - slack check passes
+     - 0
+     - 0 (router)
+     - 0.61 million instances with decap fill
+     - top_signoff.rst
+   * - top whole run 3
+     - ``anchoveta_dir``
+     - ``d7c8bde`` layout, ``8d7054f`` bench
+     - whole run, SIGNOFF FAIL (IR drop, 64 DRC markers), 27 checks pass
+     - +78.0
+     - 0
+     - +4.4
+     - 0
+     - 0 (router)
+     - 67,756 cells, die 909.09 x 574.56 um
+     - top_signoff.rst
+   * - ECO
+     - ``anchoveta_dir_eco``
+     - ``d7c8bde``
+     - ``make eco`` and two partial sign-off runs, listed in eco_first.rst;
+       no whole run
+     - +6.2
+     - 0
+     - +4.8
+     - 0
+     - 0 (router)
+     - 732 cells added, 314 moved, 124 resized
+     - eco_first.rst
+   * - flat timing, both revisions
+     - ``anchoveta_dir``, ``anchoveta_dir_eco``
+     - ``d7c8bde``
+     - own flat timing in both modes at both corners, pass
+     - +39.0 base, +6.1 ECO
+     - 0
+     - +2.2 base, +3.3 ECO (slow corner)
+     -
+     -
+     -
+     - flat_timing.rst
