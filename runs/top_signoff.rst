@@ -86,9 +86,14 @@ The drop was measured at the bump feed points for the first time on both
 rails. The worst nodes are the slices' own, one at each slice's centre, and
 the top's own cells reach 1.81% on VDD and 1.21% on VSS, also over the top's
 1.5%. Each slice draws about 107 mA at 0.7 V, and the grid above the slices
-has M8 and M9 straps of 1.6 um only. Wider M8 and M9 straps, which no signal
-uses, are the next change to the top's grid. It was not tried in this pass,
-because one whole run of the top takes over two hours.
+has M8 and M9 straps of 1.6 um only, 25 um apart on M8 and 50 um apart for
+each rail on M9. The technology LEF allows no strap wider than 2 um on those
+layers (a trial at 8 um stopped with PDN-0107), so the next change to the
+top's grid is more of them: M8 pairs every 6 um and M9 straps every 10 um for
+each rail, which route and time like the base (setup +53.1 ps and hold +10.1 ps
+on the flow's extraction). Its drop was not measured in this pass: the first
+trial run lacked the slices' power, and a whole run of the top takes over two
+hours.
 
 The 64 DRC markers lie inside the slices, at x 180.8 um in each slice, which
 is the M4 pin edge of the slice's eastmost data macro, in every slice. The

@@ -57,8 +57,9 @@ a failing test.
 The top's third whole run passed 27 checks and failed the static IR drop and
 DRC. The drop's worst nodes are the slices' own (4.57% on VDD and 4.81% on
 VSS, against 1.5% for the top), and the top's own cells see 1.81% and 1.21%.
-The grid above the slices has M8 and M9 straps of 1.6 um only, and wider
-straps on those layers, which carry no signals, are the next layout change.
+The grid above the slices has M8 and M9 straps of 1.6 um only, 25 and 50 um
+apart. The LEF allows those layers no strap wider than 2 um, so more straps on
+them, where no signal runs, are the next layout change.
 The DRC found 64 M4 spacing markers inside every slice, at the M4 pin edge
 of its eastmost data macro, where the slice's own run, which draws a sample of
 its windows, drew none. Their cause is not yet found.
