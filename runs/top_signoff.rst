@@ -91,9 +91,11 @@ each rail on M9. The technology LEF allows no strap wider than 2 um on those
 layers (a trial at 8 um stopped with PDN-0107), so the next change to the
 top's grid is more of them: M8 pairs every 6 um and M9 straps every 10 um for
 each rail, which route and time like the base (setup +53.1 ps and hold +10.1 ps
-on the flow's extraction). Its drop was not measured in this pass: the first
-trial run lacked the slices' power, and a whole run of the top takes over two
-hours.
+on the flow's extraction). An IR run of that trial (``--only ir``, with the
+slices' power) measured 2.24% on VDD at the slices' nodes and 0.66% at the
+top's own cells, against 4.57% and 1.81% with the committed grid. That halves
+the drop but still misses the top's 1.5% at the slices, so the trial grid is
+not committed, and the grid needs more than the M8 and M9 straps alone.
 
 The 64 DRC markers lie inside the slices, at x 180.8 um in each slice, which
 is the M4 pin edge of the slice's eastmost data macro, in every slice. The
