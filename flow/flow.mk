@@ -99,8 +99,8 @@ build/$(1)/4_pins.odb: $$(call stamp,build/$(1)/3_scan.odb flow/pins.tcl $$(call
 build/$(1)/5_taps.odb: $$(call stamp,build/$(1)/4_pins.odb flow/taps.tcl $$(call stage_inputs,$(1)))
 	$$(call stage_run,$(1),taps,func)
 
-build/$(1)/6_grid.odb: $$(call stamp,build/$(1)/5_taps.odb flow/grid.tcl flow/pdn_slice.tcl flow/pdn_top.tcl \
-		$$(call stage_inputs,$(1)))
+build/$(1)/6_grid.odb: $$(call stamp,build/$(1)/5_taps.odb flow/grid.tcl \
+		flow/pdn_$(if $(filter dir_slice,$(1)),slice,top).tcl $$(call stage_inputs,$(1)))
 	$$(call stage_run,$(1),grid,func)
 
 build/$(1)/7_global.odb: $$(call stamp,build/$(1)/6_grid.odb flow/global_place.tcl $$(call stage_inputs,$(1)))
