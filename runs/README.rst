@@ -65,7 +65,18 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - 0
      - 0
      - 43,133 um2 die, 52.0%
-     - dir_slice_signoff.txt
+     - slice_signoff_first.rst
+   * - slice sign-off, second
+     - ``dir_slice``
+     - ``568e1ac``
+     - whole sign-off run after the M5 strap move, SIGNOFF PASS, ``--record``
+     - +49.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 43,133 um2 die, 5,774.8 um2 of cells
+     - dir_slice_signoff.txt, top_signoff.rst
    * - CI dry run
      - both
      - ``ff151d1``
