@@ -37,12 +37,14 @@ set macro_row_halo 1.08
 
 # Grid
 # Each M7 pitch holds a VSS and a VDD strap, the first centred at the offset
-# from the core's edge.
+# from the core's edge. The slices' middles stand 211.68 um apart, twenty M7
+# pitches, and the offset puts the VSS strap's inner edge 48 nm west of each
+# middle and the VDD strap's 48 nm east of it.
 set grid_script pdn_top.tcl
-set m7_strap_offset 2.0
+set m7_strap_offset 4.27
 set m7_strap_width 0.544
 set m7_strap_spacing 0.096
-set m7_strap_pitch 10.8
+set m7_strap_pitch 10.584
 
 # Scan
 set scan_chains {16 clk_core 17 clk_core 18 clk_core 19 clk_mem}
