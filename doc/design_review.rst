@@ -6,7 +6,8 @@ with its severity, the fix now in the :doc:`specification` and the test or run
 that covers it. The first two tables are the reviews of the plan. The third
 holds cases that the protocol models and the RTL brought up later, in the same
 form. The fourth holds the cases of the late change, which moved the memory
-link after the base was routed.
+link after the base was routed. The fifth holds cases that the layout and its
+sign-off runs brought up.
 
 Directed cases are named after their row and run in ``+test=directed``,
 ``+test=reset_core`` or ``+test=reset_mem``. The counterexamples of the
@@ -276,7 +277,8 @@ on the current RTL unless its row says otherwise.
      - The 314 memory link pins move to the 32.2 um of south edge between the
        south-east slice (x 836.89 um) and the keep-out (x 869.09 um). Four M7
        tracks apart, as the core-link pins stand, and clear of the M7 strap
-       pairs every 10.8 um, about 110 of them fit.
+       pairs (every 10.8 um when the change was made, 10.584 um since the
+       grid change for IR drop), about 110 of them fit.
      - high
      - The pins take every second free track of M5 and M7, 440 places. Their
        wires run only a few um to the port cells above them, so the coupling
@@ -301,3 +303,36 @@ on the current RTL unless its row says otherwise.
      - Every net keeps its extracted parasitics from the base, and only the
        unrouted nets of the moved pins are buffered for length.
      - runs/eco_first.rst
+
+.. list-table:: Layout
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-25
+     - The top's static drop analysis takes each slice as one load of about
+       107 mA and draws it from the middle of each of the slice's 41 M6
+       supply pins of each rail. With M7 pairs every 10.8 um and M8 straps
+       every 25 um, that current ran 4 to 7 um along the 0.288 um M6 pins and
+       up to 12.5 um along a 0.544 um M7 strap before it met M8: 4.57% on VDD
+       and 4.81% on VSS at the slices, against 1.5%.
+     - high
+     - An M7 pair flanks each slice's middle (a pitch of 10.584 um, twenty
+       to a slice pitch), M8 pairs of 2 um straps stand every 6 um, M9 straps
+       of 2 um every 10 um for each rail, and V6 cuts stand 80 nm apart.
+     - the top's whole sign-off run (ir), runs/top_signoff.rst
+   * - DR-26
+     - A slice M5 supply strap that crosses an SRAM's pin edge gets a via onto
+       the SRAM's M4 supply pin 37 nm from the ends of the read-data wires at
+       the neighbouring pins. The router's rules allow it; the design rules'
+       M4 tip-to-tip spacing is 40 nm. The slice's own DRC sample of 88
+       windows missed all 33 places, and the top's sample found 64 markers.
+     - high
+     - The slice's M5 pairs start 3.0 um from the core's edge, at least 1.6 um
+       from every SRAM pin edge.
+     - the slice's and the top's whole sign-off runs (drc),
+       runs/top_signoff.rst

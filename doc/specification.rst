@@ -1084,9 +1084,16 @@ Each level gets half of the 3% static drop for each rail. The slice takes 1.5%
 from its M6 supply pins to its cells and macros, and the top takes 1.5% from the
 supply bumps to the slice pins, because the two drops add. The slice grid runs
 from the M1 and M2 rails through M5 straps to M6 straps, which are its supply
-pins. The top's grid runs on M7 to M9 and reaches the slice pins through vias
-from M7. The top's cell rows in the spine and the east strip get rails and
-straps like the slice's.
+pins. The slice's M5 straps stand clear of every SRAM's pin edge, so that no
+via onto an SRAM's supply pin comes within the M4 tip-to-tip spacing of a
+signal wire's end at the SRAM's pins. The top's grid runs on M7 to M9 and
+reaches the slice pins through vias from M7. Its M7 pairs stand 10.584 um
+apart, twenty to a slice pitch, with a VSS and a VDD strap flanking the middle
+of each slice, where the IR analysis draws the slice's current from its pins.
+M8 pairs of 2 um straps stand every 6 um, and M9 straps of 2 um every 10 um
+for each rail, one of them under each column of that rail's bumps. The top's
+cell rows in the spine and the east strip get rails and straps like the
+slice's.
 
 .. list-table:: SRAM loads for IR drop
    :header-rows: 1
@@ -1118,8 +1125,8 @@ The cells' share comes from the activity of the sustained workload.
 The bumps are modelled as source points on the M9 straps under 16 um pads, 50
 um apart for each rail. VDD bumps sit at x = 25 + 50i and y = 25 + 50j um, 198
 of them on this die, and VSS bumps at x = 50 + 50i and y = 50 + 50j um, also
-198. An M9 strap of each rail runs under each column of its bumps, so the
-straps alternate between the rails every 25 um. Chip integration must confirm
+198. An M9 strap of each rail runs under each column of its bumps, and the
+M9 straps of the two rails alternate every 5 um. Chip integration must confirm
 the pitch.
 
 Size

@@ -65,7 +65,7 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - 0
      - 0
      - 43,133 um2 die, 52.0%
-     - slice_signoff_first.rst
+     - dir_slice_signoff.txt as of ``3326777``'s parent
    * - slice sign-off, second
      - ``dir_slice``
      - ``568e1ac``
@@ -143,6 +143,29 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - 0 (router)
      - 67,756 cells, die 909.09 x 574.56 um
      - top_signoff.rst
+   * - top whole run 4
+     - ``anchoveta_dir``
+     - ``ef06cc1``
+     - whole run, stopped after 35 minutes: the IR items failed on stale
+       pending rows (the drops passed)
+     - slack check passes
+     - 0
+     - slack check passes
+     - 0
+     - 0 (router)
+     - 67,697 cells
+     - top_signoff.rst
+   * - top whole run 5
+     - ``anchoveta_dir``
+     - ``ef06cc1``
+     - whole run, SIGNOFF PASS, ``--record``
+     - +71.7
+     - 0
+     - +6.6
+     - 0
+     - 0 (router)
+     - 67,697 cells, die 909.09 x 574.56 um
+     - top_signoff.rst
    * - ECO
      - ``anchoveta_dir_eco``
      - ``d7c8bde``
@@ -162,6 +185,18 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - +39.0 base, +6.1 ECO
      - 0
      - +2.2 base, +3.3 ECO (slow corner)
+     -
+     -
+     -
+     - flat_timing.rst
+   * - flat timing, second
+     - ``anchoveta_dir``, ``anchoveta_dir_eco``
+     - ``ef06cc1``
+     - own flat timing in both modes at both corners; base passes, ECO misses
+       setup by 2.7 ps at one port (listed)
+     - +33.3 base, -2.7 ECO
+     - -2.7 ECO
+     - +8.7 base, +7.6 ECO (slow corner)
      -
      -
      -

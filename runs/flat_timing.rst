@@ -78,3 +78,74 @@ runs, with 2 to 3 ps over the 8 ps hold uncertainty at the slow corner.
 
 Skew over all sinks of a clock, slices included, and the insertion delays go
 to the targets check (``check_targets.py``).
+
+Second runs, after the grid change
+----------------------------------
+
+The same checks on the layouts of ``ef06cc1`` (the slice after its M5 strap
+move, the top with its new grid, and the revision that ``make eco`` built
+from it):
+
+.. list-table:: Worst slack (ps)
+   :header-rows: 1
+
+   * - revision, mode
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - base, ``func``
+     - +33.3
+     - +312.1
+     - +8.7
+     - +6.7
+   * - base, ``shift``
+     - +343.4
+     - +706.3
+     - +8.7
+     - +6.7
+   * - ECO revision, ``func``
+     - **-2.7**
+     - +209.4
+     - +7.6
+     - +7.5
+   * - ECO revision, ``shift``
+     - +343.4
+     - +706.3
+     - +7.6
+     - +7.5
+
+.. list-table:: Worst paths in ``func``
+   :header-rows: 1
+
+   * - revision, check
+     - slack (ps)
+     - from
+     - to
+   * - base, setup (slow)
+     - +33.3
+     - ``g_slice[5].u_slice/walker.row[1]``
+     - ``g_slice[5].u_slice/pipeline.dir_plru_bits[1]``
+   * - base, hold (fast)
+     - +6.7
+     - ``core1_ack_data[5]``
+     - ``u_ingress1.port_ack_data[5]``
+   * - ECO, setup (slow)
+     - -2.7
+     - ``u_response_merge1.rsp_data[111]``
+     - ``core1_rsp_data[111]`` (555 ps outside)
+   * - ECO, hold (slow)
+     - +7.6
+     - ``core1_ack_data[5]``
+     - ``u_ingress1.port_ack_data[5]``
+
+The revision's flat run misses setup by 2.7 ps at one core response port,
+where the sign-off slack check on the same layout passes every item with a
+worst setup slack of +13.2 ps (``--only slack,electrical``). The port budget
+counts from the register whose clock arrives nearest the mean of all
+``clk_core`` registers. In the flat run those include the slices' registers,
+and the reference is a slice register at 520.7 ps, while the launching port
+register's clock arrives at 616.9 ps. The miss stands as a listed miss in
+signoff/pending (``check_flat_eco_setup``); ``make checks-eco`` fails on it.
+Hold at the core inputs now has 6.7 to 8.7 ps of slack in the base.
+

@@ -3,20 +3,20 @@ anchoveta_dir,bench_hit_beats_per_link_cycle,1
 anchoveta_dir,bench_hit_latency_cycles,8
 anchoveta_dir,bench_workload_window_end_ns,2335.8
 anchoveta_dir,bench_workload_window_start_ns,1223.8
-anchoveta_dir,cell_area_um2,10397.2
+anchoveta_dir,cell_area_um2,10345.1
 anchoveta_dir,core_area_um2,515936
 anchoveta_dir,die_area_um2,522327
 anchoveta_dir,excepted_endpoints,1492
 anchoveta_dir,exceptions,18
-anchoveta_dir,hold_slack_ns,0.004371
+anchoveta_dir,hold_slack_ns,0.006596
 anchoveta_dir,max_delays_ns,1.111
 anchoveta_dir,multicycles,17
 anchoveta_dir,period_ns,1.111
-anchoveta_dir,power_mw,607.154
-anchoveta_dir,setup_slack_ns,0.077992
+anchoveta_dir,power_mw,606.321
+anchoveta_dir,setup_slack_ns,0.071712
 anchoveta_dir,synth_cells,32951
 anchoveta_dir,timed_endpoints,76412
-anchoveta_dir,wire_length_um,2.33653e+06
+anchoveta_dir,wire_length_um,2.34603e+06
 dir_slice,bench_hit_beats_per_link_cycle,1
 dir_slice,bench_hit_latency_cycles,8
 dir_slice,bench_workload_window_end_ns,2335.8

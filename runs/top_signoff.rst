@@ -127,3 +127,108 @@ is not yet found. Both misses stand in signoff/pending.
      - 64, 445,871
 
 The run wrote its figures to runs/signoff.csv as the first record of the top.
+
+Causes of the third run's misses
+--------------------------------
+
+**IR drop.** The analysis reads each slice as one load of about 107 mA at
+0.7 V and joins it to the centre of each of the slice's supply pin shapes: 41
+M6 strips of each rail, 195 um long. So the slice's whole current enters the
+top's grid along one line down the middle of the slice, however the slice
+spreads it inside. Trials on a copy of the routed base, with only the grid
+replaced and the third run's loads and feed points (OpenROAD's
+``analyze_power_grid``), placed the drop:
+
+.. list-table:: Drop at the worst slice node, VDD
+   :header-rows: 1
+
+   * - grid
+     - drop
+   * - as routed (M7 pairs every 10.8 um, M8 every 25 um, M9 every 50 um a rail)
+     - 32.0 mV (4.57%)
+   * - the same, with the M6 resistance set to nearly zero
+     - 5.5 mV
+   * - M7 pairs flanking each slice's middle, V6 cuts 80 nm apart
+     - 28.7 mV (4.10%)
+   * - and M8 pairs every 6 um, M9 every 10 um a rail, all 2 um wide
+     - 8.4 mV (1.20%); VSS 8.7 mV (1.24%)
+
+With the M7 pairs 4 to 7 um from the slice's middle, the current ran that far
+along the 0.288 um M6 pins; with an M7 strap over the middle it ran up to
+12.5 um along that 0.544 um strap to the next M8 strap. Both are now short:
+the M7 pitch is 10.584 um, twenty to the slices' pitch of 211.68 um, with the
+offset that puts a VSS and a VDD strap either side of each slice's middle, and
+dense M8 pairs take the current from there. No signal is routed on M8 or M9,
+and the M7 pitch changes the free M7 tracks over the slices by 2%.
+
+**DRC.** The 64 M4.S.2 markers are 33 places in each slice, where the slice's
+M5 VDD strap ran along the pin edge of the east data way (x 180.79 um in the
+slice). pdngen's via from that strap onto the SRAM's M4 supply pin ends
+37 nm from the ends of the read-data wires at the pins beside it, and the
+deck's tip-to-tip spacing is 40 nm, which the router's rules do not hold.
+The slice's M5 pairs now start 3.0 um from its core's edge, at least 1.6 um
+from every SRAM pin edge. A script of KLayout's own space check on the M4 of
+the slice's GDS (a diagnosis, not committed) found these 33 pairs of edges in
+the old GDS, none at any other place, and none in the new GDS. The slice's
+second whole run passed (runs/dir_slice_signoff.txt): setup +49.9 ps, hold
++8.9 ps, drop 0.24% and 0.25%.
+
+Fourth run: stopped
+-------------------
+
+The fourth run (layout of ``ef06cc1``, 12 jobs) passed the IR check's drops
+but failed its items for the pending rows of the third run's misses, which
+were still listed: a pending row with nothing under it fails. It was stopped
+after 35 minutes, the rows were removed, and the fifth run started.
+
+Fifth run: SIGNOFF PASS
+-----------------------
+
+The fifth run (layout of ``ef06cc1``, 12 jobs, ``--record``) took 67 minutes,
+18 of them the DRC over 1,056 sampled windows:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 387 s
+   PASS  ir           2 of 2 items passed, 1687 s
+           pass drop/VDD: 1.1949 % (at most 1.5), 8.36 mV at g_slice[0].u_slice (102.006, 464.757)
+           pass drop/VSS: 1.2321 % (at most 1.5), 8.62 mV at g_slice[6].u_slice (525.366, 110.187)
+   PASS  routing      5 of 5 items passed, 2933 s
+   PASS  drc          3 of 3 items passed, 4018 s
+           note: the deck ran on 1056 of the die's 5278 windows; --seed draws others
+           note: 981799 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed
+           dir_slice build/signoff/dir_slice/report.json says PASS
+   SIGNOFF PASS anchoveta_dir: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The stock markers doubled (445,871 to 981,799), mostly in the via rules that
+stock blocks break, because the grid has more vias. The top's own cells see
+0.59% on VDD and 0.51% on VSS (read from the run's node voltages).
+
+.. list-table:: Figures of the fifth run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst mode and corner
+     - +71.7 ps (func, slow), ``u_ingress0.u_queue.count[2]`` to
+       ``g_dispatch[0].u_dispatch.writeback_opcode[1]``
+   * - hold slack
+     - +6.6 ps (func, fast), inside the memory bridge's scan path
+   * - port skew, clk_core and clk_mem (slow)
+     - 10.6 ps, 3.1 ps
+   * - static drop, VDD and VSS
+     - 1.19%, 1.23% (slices); 0.59%, 0.51% (top's cells)
+   * - cells at synthesis, after layout
+     - 32,951, 67,697
+   * - cells of both levels
+     - 247,977
+   * - power on the workload (typical corner)
+     - 606.3 mW
+   * - lines and branches covered
+     - 99.4%, 99.2%
+   * - mutants caught, all and control
+     - 93.3%, 85.0%
+
+The run wrote its figures to runs/signoff.csv in place of the third run's.
+
