@@ -178,6 +178,17 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - 0 (router)
      - 732 cells added, 314 moved, 124 resized
      - eco_first.rst
+   * - ECO whole run
+     - ``anchoveta_dir_eco``
+     - ``ef06cc1`` base, ``make eco``
+     - whole run, SIGNOFF PASS, ``--record``
+     - +13.2
+     - 0
+     - +6.6
+     - 0
+     - 0 (router)
+     - 746 cells added, 194 moved, 120 resized; 1.55% by the goal
+     - eco_first.rst
    * - flat timing, both revisions
      - ``anchoveta_dir``, ``anchoveta_dir_eco``
      - ``d7c8bde``

@@ -130,3 +130,53 @@ The static drop is the base's to the last digit, since the change adds no
 current of note and leaves the grid as it was, and it stands open for the
 same cause (see top_signoff.rst). Not run on the revision: DRC, routing,
 coverage and mutants (the RTL and bench are the base's), and the record.
+
+Whole run after the grid change
+-------------------------------
+
+``make eco`` rebuilt the revision from the base of ``ef06cc1`` (the top with
+its new grid): 746 cells added, 194 moved and 120 resized by the script's own
+count, 0 clock cells changed, setup +20.5 ps and hold +10.1 ps on the flow's
+extraction. The revision's first whole run (12 jobs, ``--record``) took 68
+minutes and passed:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 300 s
+   PASS  slack        48 of 48 items passed, 384 s
+   PASS  ir           2 of 2 items passed, 1624 s
+   PASS  lvs          7 of 7 items passed, 1778 s
+   PASS  routing      5 of 5 items passed, 3145 s
+   PASS  drc          3 of 3 items passed, 4102 s
+           note: the deck ran on 1056 of the die's 5278 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS anchoveta_dir_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: Figures of the whole run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - frozen ports, logic, clock tree, outline
+     - 0 changes each
+   * - cells added or moved
+     - 1.55% of the top's (at most 8%)
+   * - setup slack, worst mode and corner
+     - +13.2 ps (func, slow), ``mem_rsp_data[66]`` (south edge) to
+       ``u_memory_bridge.u_port.rsp_data_pin[66]``
+   * - worst core link output, 555 ps outside
+     - +41.8 ps (func, slow), ``core1_rsp_data[57]``
+   * - hold slack
+     - +6.6 ps (func, fast)
+   * - static drop, VDD and VSS
+     - 1.19%, 1.23% (slices), as in the base
+   * - placed cells
+     - 68,443
+   * - power on the workload (typical corner)
+     - 606.3 mW
+
+The run wrote its figures to runs/signoff.csv as the revision's first record.
+The project's flat timing of this revision misses setup by 2.7 ps at
+``core1_rsp_data[111]`` (runs/flat_timing.rst), a listed miss.
+

@@ -17,6 +17,25 @@ anchoveta_dir,setup_slack_ns,0.071712
 anchoveta_dir,synth_cells,32951
 anchoveta_dir,timed_endpoints,76412
 anchoveta_dir,wire_length_um,2.34603e+06
+anchoveta_dir_eco,bench_hit_beats_per_link_cycle,1
+anchoveta_dir_eco,bench_hit_latency_cycles,8
+anchoveta_dir_eco,bench_workload_window_end_ns,2335.8
+anchoveta_dir_eco,bench_workload_window_start_ns,1223.8
+anchoveta_dir_eco,cell_area_um2,10400.1
+anchoveta_dir_eco,core_area_um2,515936
+anchoveta_dir_eco,die_area_um2,522327
+anchoveta_dir_eco,eco_changed_cells_pct,1.54873
+anchoveta_dir_eco,excepted_endpoints,1492
+anchoveta_dir_eco,exceptions,18
+anchoveta_dir_eco,hold_slack_ns,0.006598
+anchoveta_dir_eco,max_delays_ns,1.111
+anchoveta_dir_eco,multicycles,17
+anchoveta_dir_eco,period_ns,1.111
+anchoveta_dir_eco,power_mw,606.323
+anchoveta_dir_eco,setup_slack_ns,0.013157
+anchoveta_dir_eco,synth_cells,32951
+anchoveta_dir_eco,timed_endpoints,76412
+anchoveta_dir_eco,wire_length_um,2.4325e+06
 dir_slice,bench_hit_beats_per_link_cycle,1
 dir_slice,bench_hit_latency_cycles,8
 dir_slice,bench_workload_window_end_ns,2335.8
