@@ -18,59 +18,69 @@ tree and the RTL frozen.
 
 ## Targets and results
 
-The design is **not signed off**. The slice passes its whole sign-off run. The
-top's whole run fails on static IR drop and on 64 DRC markers inside the
-slices, which stand open in [signoff/pending](signoff/pending), and the revision by ECO has passed only
-the checks listed below, in partial runs. Every figure names the run that made it;
-[runs/README.rst](runs/README.rst) lists the runs and their records.
+All three sign-off configurations pass their whole runs: `dir_slice`,
+`anchoveta_dir` and the revision by ECO, `anchoveta_dir_eco` (SIGNOFF PASS on
+the layouts of ef06cc1). Two items stay open in
+[signoff/pending](signoff/pending): the locked planned sizes, which are twice
+the requirements' estimates, and a 2.7 ps setup miss of the revision in the
+project's own flat timing, which the sign-off run does not see. Every figure
+names the run that made it; [runs/README.rst](runs/README.rst) lists the runs
+and their records.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clk_core period, slice | 1.111 ns at SS | setup +18.5 ps, hold +8.9 ps, every mode and corner | slice sign-off, c3a9d9c |
-| clk_core and clk_mem, top | 1.111 ns and 1.250 ns at SS | setup +78.0 ps, hold +4.4 ps, 48 of 48 slack items pass (slices by their views) | top whole run 3, runs/top_signoff.rst |
-| the same after the late change (555 ps core links) | as above | setup +6.2 ps, hold +4.8 ps, 48 of 48 slack items pass | ECO partial runs, runs/eco_first.rst |
-| flat timing across the hierarchy | no negative slack | base: setup +39.0 ps, hold +2.2 ps (SS); ECO: setup +6.1 ps, hold +3.3 ps (SS) | runs/flat_timing.rst, d7c8bde |
-| slew, capacitance, fanout | Liberty and SDC limits | pass at the top and after the ECO | top whole run 3; ECO partial run |
-| hit latency without contention | at most 9 cycles | 8 cycles | bench +test=latency, top whole run 3 |
-| hit data per link | 1 beat per link per cycle | 1.000 (one line per link every four cycles, spread over slices; one slice alone reaches 0.4) | bench +test=workload, top whole run 3 |
-| SLVT share | at most 28% of cells | slice 1.6%, top 14.6%, ECO 14.5% | `make check-targets`, `make check-targets-eco`, aeb579b |
-| clock skew and insertion, all sinks | skew at most 5% of the period | slice clk_core 35.2 ps (147 to 280 ps); top clk_core 53.7 ps (372 to 649 ps), clk_mem 10.8 ps | `make check-targets`, aeb579b |
-| partition utilization | 53% | 52.0% | slice sign-off, c3a9d9c |
-| channels between partitions | at most 12 um | 11.988 um | `make check-targets`, aeb579b |
-| top aspect | 1.0 to 1.6 | 1.582 (909.09 x 574.56 um) | `make check-targets`, aeb579b |
-| keep-out, 40 x 40 um at south-east | no cells, no signal routing | none found, in both revisions | `make check-targets`, `make check-targets-eco`, aeb579b |
-| routing layers | slice to M6, top to M7 | slice: no wire above M6; top: routed to M7 | slice sign-off, c3a9d9c; top flow |
-| static IR drop | 3% per rail, 1.5% per level | slice 0.45% (VDD), 0.44% (VSS); top 4.57% (VDD) and 4.81% (VSS) at the slices, 1.81% and 1.21% at its own cells: **open** | slice sign-off; top whole run 3 |
-| slice size | about 26,000 cells | 26,882 cells at synthesis (TRACKERS = 6) | slice sign-off, c3a9d9c |
-| top size | about 15,000 cells | 32,951 cells at synthesis, 67,756 after layout; both levels 247,977 | top whole run 3 |
-| late change: cells added or moved | at most 8% of the top's | 732 added and 314 moved (the port cells), 123 resized: 1.5% of 68,488 | ECO partial runs (frozen) |
-| late change: clock tree, logic, ports, outline | unchanged | unchanged (frozen check, 4 of 4 items); memory link on the south edge from x 837.90 to 868.08 um | ECO partial runs; `make check-floorplan-eco` |
-| DRC and LVS | no class beyond a stock block's | slice passes both; top: LVS passes, DRC finds 64 M4.S.2 markers inside the slices (**open**); ECO: LVS passes, DRC not run | slice sign-off; top whole run 3; ECO partial runs |
-| sign-off verdict | SIGNOFF PASS at every level | dir_slice: SIGNOFF PASS; anchoveta_dir: SIGNOFF FAIL (IR drop, DRC), 27 checks pass; anchoveta_dir_eco: no whole run | runs/README.rst |
+| clk_core period, slice | 1.111 ns at SS | setup +49.9 ps, hold +8.9 ps, every mode and corner | slice sign-off, second, 568e1ac |
+| clk_core and clk_mem, top | 1.111 ns and 1.250 ns at SS | setup +71.7 ps, hold +6.6 ps, 48 of 48 slack items pass (slices by their views) | top whole run 5, ef06cc1, runs/top_signoff.rst |
+| the same after the late change (555 ps core links) | as above | setup +13.2 ps, hold +6.6 ps, 48 of 48 slack items pass; worst core link output +41.8 ps | ECO whole run, runs/eco_first.rst |
+| flat timing across the hierarchy | no negative slack | base: setup +33.3 ps, hold +8.7 ps (SS), +6.7 ps (FF); ECO: setup **-2.7 ps** at `core1_rsp_data[111]` (listed miss, see below), hold +7.6 ps (SS) | runs/flat_timing.rst, ef06cc1 |
+| slew, capacitance, fanout | Liberty and SDC limits | pass at every level and after the ECO | whole runs |
+| hit latency without contention | at most 9 cycles | 8 cycles | bench +test=latency, top whole run 5 |
+| hit data per link | 1 beat per link per cycle | 1.000 (one line per link every four cycles, spread over slices; one slice alone reaches 0.4) | bench +test=workload, top whole run 5 |
+| SLVT share | at most 28% of cells | slice 3.0%, top 14.3%, ECO 14.2% | `make check-targets`, `make check-targets-eco`, ef06cc1 |
+| clock skew and insertion, all sinks | skew at most 5% of the period | slice clk_core 30.7 ps (140 to 264 ps); top clk_core 55.2 ps (366 to 629 ps, against 55.6), clk_mem 12.3 ps | `make check-targets`, ef06cc1 |
+| partition utilization | 53% | 52.1% | `make check-targets`, ef06cc1 |
+| channels between partitions | at most 12 um | 11.988 um | `make check-targets`, ef06cc1 |
+| top aspect | 1.0 to 1.6 | 1.582 (909.09 x 574.56 um) | `make check-targets`, ef06cc1 |
+| keep-out, 40 x 40 um at south-east | no cells, no signal routing | none found, in both revisions | `make check-targets`, `make check-targets-eco`, ef06cc1 |
+| routing layers | slice to M6, top to M7 | slice: no wire above M6; top: routed to M7 | slice sign-off; top flow |
+| static IR drop | 3% per rail, 1.5% per level | slice 0.24% (VDD), 0.25% (VSS); top 1.19% (VDD) and 1.23% (VSS) at the slices, 0.59% and 0.51% at its own cells; both levels 1.43% and 1.48% | slice sign-off, second; top whole run 5; `make check-targets` |
+| slice size | about 26,000 cells | 26,882 cells at synthesis (TRACKERS = 6) | slice sign-off, second |
+| top size | about 15,000 cells | 32,951 cells at synthesis, 67,697 after layout; both levels 247,977 | top whole run 5 |
+| late change: cells added or moved | at most 8% of the top's | 1.55% (746 added, 194 moved, 120 resized by the ECO script's count) | ECO whole run (goals) |
+| late change: clock tree, logic, ports, outline | unchanged | unchanged (frozen check, 4 of 4 items); memory link on the south edge from x 837.90 to 868.08 um | ECO whole run; `make check-floorplan-eco` |
+| DRC and LVS | no class beyond a stock block's | pass at every level and after the ECO (DRC on the sampled windows: 88 of 440 in the slice, 1,056 of 5,278 at the top) | whole runs |
+| sign-off verdict | SIGNOFF PASS at every level | dir_slice, anchoveta_dir, anchoveta_dir_eco: SIGNOFF PASS | runs/README.rst |
 
 ## Status
 
-`dir_slice` passes the whole sign-off run (SIGNOFF PASS). The RTL is frozen at
-commit 0247ff9, and later RTL changes need a reason from a report, a review or
-a failing test.
+The RTL is frozen at commit 0247ff9, and later RTL changes need a reason from
+a report, a review or a failing test. Every level and the revision by ECO pass
+their whole sign-off runs.
 
-The top's third whole run passed 27 checks and failed the static IR drop and
-DRC. The drop's worst nodes are the slices' own (4.57% on VDD and 4.81% on
-VSS, against 1.5% for the top), and the top's own cells see 1.81% and 1.21%.
-The grid above the slices has M8 and M9 straps of 1.6 um only, 25 and 50 um
-apart. The LEF allows those layers no strap wider than 2 um, so more straps on
-them, where no signal runs, are the next layout change.
-The DRC found 64 M4 spacing markers inside every slice, at the M4 pin edge
-of its eastmost data macro, where the slice's own run, which draws a sample of
-its windows, drew none. Their cause is not yet found.
+The top's third whole run had failed on static IR drop (4.57% and 4.81% at the
+slices) and on 64 DRC markers inside the slices. The drop analysis draws each
+slice's current from the middle of its M6 supply pins, so the top's grid now
+has an M7 pair on each side of every slice's middle, M8 pairs every 6 um and
+M9 straps every 10 um for each rail. The markers were vias from a slice M5
+strap onto an SRAM supply pin 37 nm from the read-data wires' ends; the
+slice's M5 straps now stand clear of every SRAM pin edge. Causes, trials and
+figures are in [runs/top_signoff.rst](runs/top_signoff.rst) and in rows DR-25
+and DR-26 of the design review.
 
 The late change is built by `make eco` on the routed top and adds or moves
-1.5% of the top's cells with the clock tree unchanged. Its sign-off was
-made in partial runs, in which every check that ran passes (runs/eco_first.rst).
-Its DRC and routing checks were not run, because the top's DRC alone, over
-1,056 sampled windows, takes over two hours on this machine, so the revision
-has no whole run. `make signoff` has not yet been run end to end from a clean
-checkout. Its stages were run one by one for the figures above.
+1.55% of the top's cells with the clock tree unchanged. The project's own flat
+timing of the revision misses setup by 2.7 ps at one core response port, where
+the sign-off run passes with +13.2 ps worst. The port budget counts from the
+register whose clock arrives nearest the mean of all `clk_core` registers, and
+in flat timing those are mostly the slices', so the flat run reads port paths
+worse than the sign-off run, which sees the slices by their views. `make
+checks-eco` fails on it, and it stays listed.
+
+The whole runs were made one at a time from the built layouts: about 20
+minutes for the slice with `-j 8`, and 70 for each revision of the top with
+`-j 12`. `make signoff` has not been run end to end from a clean checkout; its
+stages were run one by one for the figures above. A clean clone of 5c99f71
+with an empty HOME ran CI's `make ci` to exit 0 in 14 minutes.
 
 Known limits of the design as it stands, each recorded in
 [doc/design_review.rst](doc/design_review.rst):
