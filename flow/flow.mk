@@ -194,6 +194,10 @@ build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb
 build/$(1)/final.func.figures: $$(call stamp,build/$(1)/final.odb flow/final_report.tcl $$(call route_inputs,$(1)))
 	$$(call stage_run,$(1),final_report,func,route)
 
+# The final report extracts the routed wires into final.spef
+build/$(1)/final.spef: build/$(1)/final.func.figures
+	@test -f $$@
+
 .PHONY: route-$(1) layout-$(1)
 route-$(1): build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.func.figures
 layout-$(1): route-$(1) build/$(1)/final.gds build/$(1)/final.png
