@@ -171,7 +171,8 @@ from every SRAM pin edge. A script of KLayout's own space check on the M4 of
 the slice's GDS (a diagnosis, not committed) found these 33 pairs of edges in
 the old GDS, none at any other place, and none in the new GDS. The slice's
 second whole run passed (runs/dir_slice_signoff.txt): setup +49.9 ps, hold
-+8.9 ps, drop 0.24% and 0.25%.
++8.9 ps, drop 0.24% and 0.25%. Three further draws of the slice's DRC windows
+(``--only drc --seed 1``, ``2`` and ``3``, 88 windows each) passed too.
 
 Fourth run: stopped
 -------------------
