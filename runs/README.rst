@@ -212,3 +212,15 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      -
      -
      - flat_timing.rst
+   * - clean rebuild
+     - all three layouts
+     - ``7db4cda``
+     - clean clone, empty HOME, ``make signoff-layout``: exit 0 in 7 minutes;
+       DEFs identical to the signed-off ones, GDS geometry identical
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table

@@ -79,8 +79,12 @@ checks-eco` fails on it, and it stays listed.
 The whole runs were made one at a time from the built layouts: about 20
 minutes for the slice with `-j 8`, and 70 for each revision of the top with
 `-j 12`. `make signoff` has not been run end to end from a clean checkout; its
-stages were run one by one for the figures above. A clean clone of 5c99f71
-with an empty HOME ran CI's `make ci` to exit 0 in 14 minutes.
+stages were run one by one for the figures above. On a clean clone of 7db4cda
+with an empty HOME, `make signoff-layout` rebuilt all three layouts in 7
+minutes: their DEFs, the slice's LEF and its slow view are byte for byte the
+ones signed off, and the GDS files differ only in the stream's date (KLayout's
+layout comparison finds their geometry identical). A clean clone of 5c99f71
+ran CI's `make ci` to exit 0 in 14 minutes.
 
 Known limits of the design as it stands, each recorded in
 [doc/design_review.rst](doc/design_review.rst):
