@@ -203,7 +203,8 @@ The fifth run (layout of ``ef06cc1``, 12 jobs, ``--record``) took 67 minutes,
    SIGNOFF PASS anchoveta_dir: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The stock markers doubled (445,871 to 981,799), mostly in the via rules that
-stock blocks break, because the grid has more vias. The top's own cells see
+stock blocks break, because the grid has more vias. A second draw of 1,056
+windows on the same layout (``--only drc --seed 1``) passed too. The top's own cells see
 0.59% on VDD and 0.51% on VSS (read from the run's node voltages).
 
 .. list-table:: Figures of the fifth run

@@ -48,7 +48,7 @@ and their records.
 | top size | about 15,000 cells | 32,951 cells at synthesis, 67,697 after layout; both levels 247,977 | top whole run 5 |
 | late change: cells added or moved | at most 8% of the top's | 1.55% (746 added, 194 moved, 120 resized by the ECO script's count) | ECO whole run (goals) |
 | late change: clock tree, logic, ports, outline | unchanged | unchanged (frozen check, 4 of 4 items); memory link on the south edge from x 837.90 to 868.08 um | ECO whole run; `make check-floorplan-eco` |
-| DRC and LVS | no class beyond a stock block's | pass at every level and after the ECO (DRC on the sampled windows: 88 of 440 in the slice, 1,056 of 5,278 at the top) | whole runs |
+| DRC and LVS | no class beyond a stock block's | pass at every level and after the ECO (DRC on the sampled windows: 88 of 440 in the slice, 1,056 of 5,278 at the top; three more draws of the slice and one more of the top also clean) | whole runs; `--only drc --seed N` |
 | sign-off verdict | SIGNOFF PASS at every level | dir_slice, anchoveta_dir, anchoveta_dir_eco: SIGNOFF PASS | runs/README.rst |
 
 ## Status
