@@ -64,3 +64,8 @@ max = 9
 [[goal]]
 figure = "bench_hit_beats_per_link_cycle"
 min = 1.0
+
+# Outline from the partitions at 53% utilization, fixed at RTL freeze (909.09 x 574.56 um)
+[[goal]]
+figure = "die_area_um2"
+max = 522330

@@ -25,3 +25,8 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline from 53% utilization, fixed at RTL freeze (199.69 x 216.00 um)
+[[goal]]
+figure = "die_area_um2"
+max = 43140
