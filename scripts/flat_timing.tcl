@@ -65,6 +65,52 @@ set sdc constraints/${level}_$mode.sdc
 if {[info exists ::env(SDC_$mode)]} {
     set sdc $::env(SDC_$mode)
 }
+
+# Find the port reference among the top level's own registers
+# The constraints count port budgets from the register nearest the mean clock
+# arrival. The top's own timing sees the slices through their views, so that
+# mean covers the top level's registers only. Flat, every slice register would
+# join it and move the reference, so the top's constraints are read with this
+# search in place of their own.
+proc top_reference {clock} {
+    if {!$::clock_tree_built} {
+        return [list -clock $clock]
+    }
+    set_propagated_clock [all_clocks]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set instance [get_full_name [$pin instance]]
+        if {[lsearch -exact $::slices [lindex [split $instance /] 0]] >= 0} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        dict set arrivals $pin [expr {($early + $late) / 2}]
+    }
+    if {![dict size $arrivals]} {
+        error "flat: no top-level register on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set ranked [lmap {pin time} $arrivals {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin $time}]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap name pin time
+    puts [format "flat: %s port reference %s at %.1f ps, mean of %d top-level registers %.1f ps" \
+        $clock $name $time [dict size $arrivals] $mean]
+    return [list -clock $clock -reference_pin $pin]
+}
+
+if {$level eq "anchoveta_dir"} {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    set count [regsub -all {\[at_mean_arrival ([a-z_]+)\]} $text {[top_reference \1]} text]
+    if {$count == 0} {
+        error "flat: $sdc takes no port reference from the mean clock arrival"
+    }
+    set sdc $out/${level}_${mode}_$role.sdc
+    set file [open $sdc w]
+    puts -nonewline $file $text
+    close $file
+}
 read_sdc $sdc
 if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
