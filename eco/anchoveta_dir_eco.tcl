@@ -31,7 +31,10 @@ foreach inst [$block getInsts] {
     set base_place($name) [$inst getLocation]
     set base_status($name) [$inst getPlacementStatus]
 }
-puts "eco: base has [array size base_master] cells, fillers aside"
+set taps [llength [lsearch -all [lmap {name master} [array get base_master] {set master}] TAPCELL*]]
+set slices [llength [lsearch -all -exact [lmap {name master} [array get base_master] {set master}] dir_slice]]
+puts "eco: base has [array size base_master] instances, fillers aside:\
+    [expr {[array size base_master] - $taps - $slices}] placed cells, $taps taps, $slices slices"
 
 # Hold the clock tree: its nets and every cell that drives one
 set clock_cells 0
@@ -219,14 +222,21 @@ foreach net {VDD VSS} {
 puts "eco: [check_wiring] wiring faults"
 
 # Count what the change added, resized and moved
+# The share counts against the revision's placed cells without fill, decap,
+# tap or slice, as sign-off does. A resized cell counts as changed.
 set added 0
 set resized 0
 set shifted 0
 set clock_changes 0
+set cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[lsearch -exact $filler_masters [[$inst getMaster] getName]] >= 0} {
+    set master [$inst getMaster]
+    if {[lsearch -exact $filler_masters [$master getName]] >= 0} {
         continue
+    }
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+        incr cells
     }
     if {![info exists base_master($name)]} {
         incr added
@@ -241,9 +251,8 @@ foreach inst [$block getInsts] {
         incr clock_changes
     }
 }
-set cells [array size base_master]
-puts "eco: $added cells added, $resized resized, $shifted moved, of $cells; added and moved\
-    [format %.2f [expr {100.0 * ($added + $shifted) / $cells}]]%"
+puts "eco: $added cells added, $resized resized, $shifted moved, of $cells placed cells; changed\
+    [format %.2f [expr {100.0 * ($added + $resized + $shifted) / $cells}]]%"
 puts "eco: $clock_changes clock cells changed"
 if {$clock_changes} {
     error "eco: the clock tree changed"
