@@ -7,8 +7,10 @@ include flow/flow.mk
 include tools/checks.mk
 
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 
-.PHONY: all ci model function early signoff handoff
+.PHONY: all ci model function early signoff release handoff
 
 all: place-dir_slice place-anchoveta_dir
 
@@ -33,15 +35,21 @@ ci: function place-dir_slice equiv-dir_slice place-anchoveta_dir early check-flo
 
 # Every level and the revision by ECO from a clean checkout to GDS, the sign-off
 # command and the own checks. A failed run does not stop the later ones, and
-# the target fails at the end.
+# the target fails at the end. The runs go one at a time, since a whole run of
+# the top takes up to 42 GB.
 signoff: signoff-layout
 	@status=0; \
-	$(SIGNOFF) run signoff/dir_slice.toml || status=1; \
-	$(SIGNOFF) run signoff/anchoveta_dir.toml || status=1; \
-	$(SIGNOFF) run signoff/anchoveta_dir_eco.toml || status=1; \
+	for config in dir_slice anchoveta_dir anchoveta_dir_eco; do \
+		echo "signoff: $$config, $(SIGNOFF_JOBS) jobs $(SIGNOFF_FLAGS)"; \
+		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-eco || status=1; \
 	exit $$status
+
+# The same with the release bars, where nothing may be open
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Hand-off views of both revisions: GDS, DEF, netlists, SPEF, SDC, the slice's
 # abstract and timing views, the top's timing views and the ECO script

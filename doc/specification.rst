@@ -150,7 +150,8 @@ Targets
    * - die
      - a rectangle of aspect 1.0 to 1.6
    * - size (estimates)
-     - slice 26,000 cells and 13 SRAMs, top 15,000 cells
+     - slice 26,000 cells and 13 SRAMs, top 15,000 cells, planned here at
+       about 33,000 (see `Size`_)
 
 The testbench prints two figures. ``hit_latency_cycles`` is the largest count,
 over the uncontended hits of a run, of cycles from the request's flit at
@@ -707,6 +708,18 @@ insertion delay from its timing view. ``clk_mem`` runs as a trunk of buffers
 along the spine to the bridge at the east end, where a small tree drives the
 ``clk_mem`` side. No clock is divided.
 
+Each clock's skew is held to 5% of its period (55.6 ps for ``clk_core``). It is
+measured in the flat timing of a level, as the spread of the late clock arrival
+over the clock pins of every rising-edge register of the clock, the top level's
+own and all eight slices' inner registers alike, at each corner. It so bounds
+every pair of registers, whether or not a path joins them, and the slices'
+registers, which the top's tree reaches through the slices' own trees, set most
+of it. On the layouts of ef06cc1 the top's ``clk_core`` skew is 55.2 ps at the
+slow corner (arrivals from 574.0 to 629.1 ps) in both revisions, 0.4 ps inside
+the target. Any rebuild of the base that changes the top's tree, the slice's
+tree or the slice's timing views must check this margin again
+(``make check-targets``).
+
 The clocks meet in the bridge's two asynchronous FIFOs (Gray pointers through
 two-stage synchronizers behind a wrapper), in the synchronized core reset that
 the ``clk_mem`` side reads, in the drain flag that ``clk_core`` reads, and in
@@ -976,8 +989,16 @@ why the link wires cross the slices instead.
 Port and boundary timing
 ------------------------
 
-Port budgets count from the mean clock arrival at the port registers, and the
-port registers of each clock stay within 30 ps of their mean. Each top port is
+Each port budget counts from the clock arrival at one reference register, the
+top-level register of the port's clock whose arrival lies nearest the mean over
+all of the top level's own registers of that clock, taken at each corner. The
+slices' inner registers are not among them, since the top sees each slice
+through its timing view. This is the arrival that the chip's clock plan must
+balance the mesh stops and the memory fabric stop to. The sign-off runs of the
+layouts of ef06cc1 put the mean at 578 ps for ``clk_core`` and 444 ps for
+``clk_mem`` at the slow corner, and 367 ps and 291 ps at the fast corner. The
+project's flat timing takes its reference the same way, among the top level's
+registers only. Each top port is
 registered in the top logic nearest its pin, and each ``dir_slice`` port is
 registered inside the slice next to its pin. Port drivers are
 ``BUFx4_ASAP7_75t_R`` and port loads 10 fF at both levels.
@@ -1154,8 +1175,12 @@ The top synthesized to 33,074 cells with 15,391 registers, more than twice the
 requirements' estimate of 15,000 cells. Its required storage alone is about
 15,000 registers: the response buffers of one line for each slice, the two
 request FIFOs of 8 flits, the range table, the two asynchronous FIFOs, the
-memory slots and chain stages, and the port registers. The sign-off limit for
-the top is set at 30,000 cells, and synthesis may reach 1.5 times that.
+memory slots and chain stages, and the port registers. The plan's size for the
+top is therefore about 33,000 cells. The ``cells`` limits bound the synthesized
+count of each level (52,000 for the slice and 30,000 for the top), and the
+sign-off command accepts up to 1.5 times them, so both sizes lie within their
+limits while the requirements' estimates stay the figures that the README
+compares against.
 
 Late change
 -----------
