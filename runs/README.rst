@@ -224,3 +224,27 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      -
      -
      - this table
+   * - flat timing, third
+     - ``anchoveta_dir``, ``anchoveta_dir_eco``
+     - layouts of ``ef06cc1``, script of ``cfdfc47``
+     - own flat timing with the port reference among the top level's
+       registers; both revisions pass
+     - +33.3 base, +3.0 ECO
+     - 0
+     - +10.1 both
+     -
+     -
+     -
+     - flat_timing.rst
+   * - ECO count
+     - ``anchoveta_dir_eco``
+     - ``b9f456c``
+     - ECO stage again with the count of sign-off; DEF, netlist and SPEF
+       byte-identical
+     - +20.5 (flow's own timing)
+     -
+     - +10.1
+     -
+     - 0 violations
+     - 746 added, 120 resized, 194 moved of 68,443 placed cells, 1.55%
+     - eco_first.rst

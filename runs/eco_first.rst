@@ -180,3 +180,19 @@ The run wrote its figures to runs/signoff.csv as the revision's first record.
 The project's flat timing of this revision misses setup by 2.7 ps at
 ``core1_rsp_data[111]`` (runs/flat_timing.rst), a listed miss.
 
+
+Change count
+------------
+
+The script counted its changes against 82,625 instances of the base, while
+sign-off counts against the revision's 68,443 placed cells. The 82,625 are the
+base's 67,697 placed cells with its 14,920 taps and 8 slices. The script now
+counts as sign-off does, without fill, decap, tap or slice, with the
+revision's cells and the resized ones among the changed, and its log agrees
+with the run's goal (commit ``b9f456c``, the revision rebuilt, DEF, netlist
+and SPEF byte-identical):
+
+.. code-block:: text
+
+   eco: base has 82625 instances, fillers aside: 67697 placed cells, 14920 taps, 8 slices
+   eco: 746 cells added, 120 resized, 194 moved, of 68443 placed cells; changed 1.55%

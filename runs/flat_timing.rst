@@ -149,3 +149,69 @@ register's clock arrives at 616.9 ps. The miss stands as a listed miss in
 signoff/pending (``check_flat_eco_setup``); ``make checks-eco`` fails on it.
 Hold at the core inputs now has 6.7 to 8.7 ps of slack in the base.
 
+
+Third runs, with the top level's port reference
+-----------------------------------------------
+
+The top's constraints count each port budget from the register whose clock
+arrives nearest the mean over the clock's registers. The top's own timing,
+and so its sign-off, sees each slice through its timing view, so that mean
+covers the top level's registers only. The flat run read the same constraints
+with the slices' netlists linked, took in every slice register as well, and
+started the budget at a slice register. It so read the port paths worse than the contract that the chip
+is given. The flat run now finds the reference itself among the top level's
+registers of each clock, at the corner of the run, and puts it in place of the
+constraints' own search. It prints the reference:
+
+.. code-block:: text
+
+   flat: clk_core port reference u_ingress1.port_ack_data[34]$_DFF_P_/CLK at 575.2 ps, mean of 13930 top-level registers 575.2 ps
+   flat: clk_mem port reference u_memory_bridge.u_response_fifo.g_entry[5].entry_data[42]$_DFF_P_/CLK at 434.3 ps, mean of 1462 top-level registers 434.3 ps
+
+The sign-off runs put the same means at 578.2 ps and 444.1 ps. The same
+layouts of ``ef06cc1`` were timed again with commit ``cfdfc47``:
+
+.. list-table:: Worst slack (ps), second runs against third runs
+   :header-rows: 1
+
+   * - revision, mode
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - base, ``func``
+     - +33.3, +33.3
+     - +312.1, +318.6
+     - +8.7, +21.8
+     - +6.7, +10.1
+   * - base, ``shift``
+     - +343.4, +343.4
+     - +706.3, +706.3
+     - +8.7, +21.8
+     - +6.7, +10.1
+   * - ECO revision, ``func``
+     - **-2.7**, +3.0
+     - +209.4, +208.7
+     - +7.6, +23.2
+     - +7.5, +10.1
+   * - ECO revision, ``shift``
+     - +343.4, +343.4
+     - +706.3, +706.3
+     - +7.6, +23.2
+     - +7.5, +10.1
+
+The revision's worst setup path is still ``u_response_merge1.rsp_data[111]``
+to ``core1_rsp_data[111]``. Its required time rises by 5.8 ps. The
+reference's early clock arrival moves from 520.7 ps (a register of
+``g_slice[4]``) to 536.4 ps, and the common clock path with the new reference
+is shorter, so it gives back 9.9 ps less pessimism (23.7 ps against 33.6 ps). The base's worst
+setup path lies inside a slice and does not move. Hold at the core inputs
+gains about 13 ps at the slow corner, and the worst hold path at the fast
+corner is now a scan input inside a slice (+10.1 ps), as in the slice alone.
+Skew and insertion delay are unchanged (``clk_core`` 55.2 ps over all sinks).
+
+``make checks`` and ``make checks-eco`` now pass their flat timing on these
+layouts, and the row ``check_flat_eco_setup`` has left signoff/pending. The
+check still fails on its bad input, the top's constraints with a short
+``clk_core`` period (``make check-cases``: ``flat_timing_short_period: caught
+(negative slack)``).
