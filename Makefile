@@ -51,8 +51,12 @@ signoff: signoff-layout
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-# Hand-off views of both revisions: GDS, DEF, netlists, SPEF, SDC, the slice's
-# abstract and timing views, the top's timing views and the ECO script
+# Hand-off views of both revisions: GDS, DEF, netlists, SPEF, SDC by mode, the
+# abstracts and timing views of the slice and the top, and the ECO script with
+# its settings, pin script and constraint patch
+# The kit has one set of extraction rules, so a level's single extraction
+# (final.spef) serves every corner and is handed off once. The top's
+# constraints go out with their port references written out.
 HANDOFF := build/handoff
 handoff: signoff-layout
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dir_slice $(HANDOFF)/anchoveta_dir $(HANDOFF)/anchoveta_dir_eco
@@ -60,10 +64,12 @@ handoff: signoff-layout
 		build/dir_slice/final.lef build/dir_slice/dir_slice_slow.lib build/dir_slice/dir_slice_typical.lib \
 		build/dir_slice/dir_slice_fast.lib constraints/dir_slice_func.sdc constraints/dir_slice_shift.sdc $(HANDOFF)/dir_slice
 	@cp build/anchoveta_dir/final.gds build/anchoveta_dir/final.def build/anchoveta_dir/final.v \
-		build/anchoveta_dir/final.spef build/anchoveta_dir/anchoveta_dir_*.lib constraints/anchoveta_dir_func.sdc \
-		constraints/anchoveta_dir_shift.sdc $(HANDOFF)/anchoveta_dir
+		build/anchoveta_dir/final.spef build/anchoveta_dir/final.lef build/anchoveta_dir/anchoveta_dir_*.lib \
+		$(HANDOFF)/anchoveta_dir
 	@cp build/anchoveta_dir_eco/final.gds build/anchoveta_dir_eco/final.def build/anchoveta_dir_eco/final.v \
-		build/anchoveta_dir_eco/final.spef build/anchoveta_dir_eco/anchoveta_dir_*.lib \
-		build/anchoveta_dir_eco/anchoveta_dir_func.sdc constraints/anchoveta_dir_shift.sdc \
+		build/anchoveta_dir_eco/final.spef build/anchoveta_dir_eco/final.lef \
+		build/anchoveta_dir_eco/anchoveta_dir_*.lib \
 		eco/anchoveta_dir_eco.tcl eco/settings.tcl eco/mem_pins.py eco/anchoveta_dir_func.sdc.patch $(HANDOFF)/anchoveta_dir_eco
+	@for revision in anchoveta_dir anchoveta_dir_eco; do for mode in func shift; do \
+		cp build/$$revision/handoff_$$mode.sdc $(HANDOFF)/$$revision/anchoveta_dir_$$mode.sdc; done; done
 	@echo "handoff: views of dir_slice, anchoveta_dir and anchoveta_dir_eco in $(HANDOFF)"

@@ -295,8 +295,27 @@ build/$(1)/anchoveta_dir_%.lib: $$(call stamp,build/$(1)/final.odb flow/views.tc
 		$$(PNR_RUN) flow/views.tcl > build/$(1)/views_$$*.log 2>&1 || { tail -20 build/$(1)/views_$$*.log; exit 1; }
 	@echo "views $(1): $$* view"
 
+# Abstract for the chip's floorplan, with the grid's upper straps as supply pins
+build/$(1)/final.lef: $$(call stamp,build/$(1)/final.odb flow/abstract_top.tcl flow/settings/anchoveta_dir.tcl)
+	@LEVEL=anchoveta_dir BUILD=build/$(1) ABSTRACT=$$@ $$(PNR_RUN) flow/abstract_top.tcl \
+		> build/$(1)/abstract.log 2>&1 || { tail -20 build/$(1)/abstract.log; rm -f $$@; exit 1; }
+	@grep -h '^abstract: ' build/$(1)/abstract.log | sed 's/^/views $(1): /'
+
+# Constraints of each mode for the chip, with the port reference written out
+build/$(1)/handoff_func.sdc: $$(call stamp,build/$(1)/final.odb flow/handoff_sdc.tcl $(2) \
+		$$(call route_inputs,anchoveta_dir))
+build/$(1)/handoff_shift.sdc: $$(call stamp,build/$(1)/final.odb flow/handoff_sdc.tcl constraints/anchoveta_dir_shift.sdc \
+		$$(call route_inputs,anchoveta_dir))
+build/$(1)/handoff_func.sdc: SDC_SOURCE := $(2)
+build/$(1)/handoff_shift.sdc: SDC_SOURCE := constraints/anchoveta_dir_shift.sdc
+build/$(1)/handoff_%.sdc:
+	@LEVEL=anchoveta_dir BUILD=build/$(1) SDC=$$(SDC_SOURCE) OUT=$$@ $$(PNR_RUN) flow/handoff_sdc.tcl \
+		> build/$(1)/handoff_$$*.log 2>&1 || { tail -20 build/$(1)/handoff_$$*.log; rm -f $$@; exit 1; }
+	@echo "views $(1): $$* constraints for the chip"
+
 .PHONY: views-$(1)
-views-$(1): $$(patsubst %,build/$(1)/anchoveta_dir_%.lib,slow typical fast)
+views-$(1): $$(patsubst %,build/$(1)/anchoveta_dir_%.lib,slow typical fast) build/$(1)/final.lef \
+	build/$(1)/handoff_func.sdc build/$(1)/handoff_shift.sdc
 endef
 
 $(eval $(call top_view_rules,anchoveta_dir,constraints/anchoveta_dir_func.sdc))

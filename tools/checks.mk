@@ -106,6 +106,27 @@ check-targets-eco:
 	@$(PYTHON) scripts/check_targets.py --top-def $(ECO_DEF) --timing $(CHECKS)/timing/eco --signoff build/signoff \
 		--top-report anchoveta_dir_eco
 
+# Hand-off views read back: the top's abstract against the floorplan of each
+# revision, and port arcs of its timing models against the routed timing at
+# each corner
+.PHONY: check-handoff
+check-handoff: handoff
+	@mkdir -p $(CHECKS)/handoff
+	@status=0; for revision in anchoveta_dir anchoveta_dir_eco; do \
+		views=$(HANDOFF)/$$revision; floorplan=base; [ $$revision = anchoveta_dir ] || floorplan=eco; \
+		$(PYTHON) scripts/check_abstract.py --revision $$floorplan --lef $$views/final.lef \
+			--plan build/anchoveta_dir/plan.tcl --model $$views/anchoveta_dir_slow.lib \
+			--slice-lef $(HANDOFF)/dir_slice/final.lef || status=1; \
+		for pair in $(foreach role,slow typical fast,$(role):$(corner_$(role))); do \
+			role=$${pair%:*}; echo "check model: $$revision $$role"; \
+			log=$(CHECKS)/handoff/$${revision}_$$role.log; \
+			BUILD=build/$$revision OUT=$(CHECKS)/handoff/$$revision CORNER=$${pair#*:} THREADS=$(CHECK_THREADS) \
+				MODEL=$$views/anchoveta_dir_$$role.lib SDC=$$views/anchoveta_dir_func.sdc SPEF=$$views/final.spef \
+				$(PNR_RUN) scripts/check_timing_model.tcl > $$log 2>&1 || status=1; \
+			grep -h -E '^model:|^Error' $$log; \
+		done; \
+	done; exit $$status
+
 # Each own check on its bad input from tests/cases, where it must fail for
 # the planted fault. A check that passes there, or fails for another
 # reason, is a miss.
@@ -126,6 +147,9 @@ check-cases:
 	@$(PNR_RUN) tests/cases/scan_enable_cut.tcl > $(CASES)/scan_enable_cut_make.log 2>&1
 	@$(PNR_RUN) tests/cases/targets_wide_channel.tcl > $(CASES)/targets_wide_channel_make.log 2>&1
 	@$(PYTHON) tests/cases/eco_pin_in_keepout.py $(ECO_DEF) $(CASES)/eco_pin_in_keepout.def
+	@sed -f tests/cases/top_lef_open_m7.sed build/anchoveta_dir/final.lef > $(CASES)/top_lef_open_m7.lef
+	@sed -f tests/cases/timing_model_stale_setup.sed build/anchoveta_dir/anchoveta_dir_slow.lib \
+		> $(CASES)/timing_model_stale_setup.lib
 	@status=0; \
 	$(call case_run,floorplan_routed_to_m7,$(PYTHON) scripts/check_floorplan.py --level dir_slice \
 		--def build/dir_slice/placed.def --settings $(CASES)/dir_slice_routed_to_m7.tcl,the flow routes to M7); \
@@ -140,4 +164,13 @@ check-cases:
 		SDC_func=$(CASES)/short_period.sdc $(PNR_RUN) scripts/flat_timing.tcl,negative slack); \
 	$(call case_run,targets_wide_channel,$(PYTHON) scripts/check_targets.py --stage placed \
 		--top-def $(CASES)/targets_wide_channel.def,channels: FAIL.*); \
+	$(call case_run,abstract_open_m7,$(PYTHON) scripts/check_abstract.py --lef $(CASES)/top_lef_open_m7.lef \
+		--plan build/anchoveta_dir/plan.tcl --model build/anchoveta_dir/anchoveta_dir_slow.lib \
+		--slice-lef build/dir_slice/final.lef,no M7 obstruction over the whole block outside the keep-out); \
+	$(call case_run,abstract_base_as_revision,$(PYTHON) scripts/check_abstract.py --revision eco \
+		--lef build/anchoveta_dir/final.lef --plan build/anchoveta_dir/plan.tcl \
+		--model build/anchoveta_dir/anchoveta_dir_slow.lib --slice-lef build/dir_slice/final.lef,on the bottom edge); \
+	$(call case_run,timing_model_stale_setup,BUILD=build/anchoveta_dir OUT=$(CASES)/model CORNER=SS \
+		THREADS=$(CHECK_THREADS) MODEL=$(CASES)/timing_model_stale_setup.lib SDC=constraints/anchoveta_dir_func.sdc \
+		SPEF=build/anchoveta_dir/final.spef $(PNR_RUN) scripts/check_timing_model.tcl,arcs off by more than); \
 	exit $$status
