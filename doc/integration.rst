@@ -421,7 +421,10 @@ Hand-off
 
 The project's Makefile builds all views from a clean checkout, and
 ``make handoff`` collects them in ``build/handoff``, one folder for the slice
-and one for each revision of the top.
+and one for each revision of the top. ``make check-handoff`` reads the top's
+views back: the abstract's outline, pin edges and spans against each
+revision's floorplan, its supply pins and obstructions, and 16 port arcs of
+each timing model at each corner against the routed timing.
 
 .. list-table::
    :header-rows: 1
@@ -431,17 +434,17 @@ and one for each revision of the top.
      - base (``anchoveta_dir``)
      - revision (``anchoveta_dir_eco``)
    * - GDS
-     - the top with the eight slices merged
-     - the same after the ECO
+     - the top with the eight slices merged, and ``dir_slice``
+     - the top after the ECO
    * - routed DEF
-     - the top, with the pins above
+     - the top, with the pins above, and ``dir_slice``
      - the top after the ECO
    * - netlist
      - top and ``dir_slice``, with scan
      - top after the ECO, ``dir_slice`` unchanged
-   * - partition abstract
-     - ``dir_slice`` LEF
-     - unchanged
+   * - abstracts
+     - ``dir_slice`` LEF (the partition abstract), and the top's LEF
+     - the top's LEF, with the memory pins on the south edge
    * - timing models
      - ``dir_slice`` Liberty for each corner, top Liberty model for each
        corner
@@ -451,10 +454,30 @@ and one for each revision of the top.
      - SPEF of the top
    * - constraints
      - SDC for ``func`` and ``shift``
-     - SDC with the 555 ps budget and the south-edge memory ports
+     - SDC for ``func`` (555 ps budget, south-edge memory ports) and ``shift``
    * - ECO script
      -
      - the script, its settings, its pin placement and its constraint patch
+
+The top's LEF gives the outline, every signal pin, the M8 and M9 straps of the
+grid as the ``VDD`` and ``VSS`` pins, and obstructions on M1 to M7 and the
+implant layers over the whole block except the keep-out, which it leaves open
+so that you can place and route the sensor and the monitor there. Nothing
+obstructs M8 and M9, and the chip's grid lands on the straps.
+
+The top's timing models were written one corner to a session from constraints
+without the port driving cells, and their clock-to-output arcs leave out the
+block's 5% derate, which your timing applies. The read-back on the layouts of
+``ef06cc1`` (commit ``e9ecb1a``) found setup and
+hold arcs equal to the routed timing and clock-to-output arcs within 1.1 ps.
+
+The kit has one set of extraction rules, so each level has one SPEF, and it
+serves every corner. The top's SDC files are written from the routed layout
+with the port reference registers named, so they need no helper to find
+them. They name one register per clock for every corner (nearest the mean at
+both), while the table of references above lists the register that each
+sign-off run found at one corner. The slice's SDC files are the source
+constraints, which find their reference with the sign-off command's helper.
 
 Slacks through the SRAMs rest on their typical-only timing models and are
 estimates.
