@@ -468,8 +468,8 @@ obstructs M8 and M9, and the chip's grid lands on the straps.
 The top's timing models were written one corner to a session from constraints
 without the port driving cells, and their clock-to-output arcs leave out the
 block's 5% derate, which your timing applies. The read-back on the layouts of
-``ef06cc1`` (commit ``e9ecb1a``) found setup and
-hold arcs equal to the routed timing and clock-to-output arcs within 1.1 ps.
+``ef06cc1`` (commit ``e9ecb1a``) found setup and hold arcs equal to the routed
+timing and clock-to-output arcs within 1.1 ps.
 
 The kit has one set of extraction rules, so each level has one SPEF, and it
 serves every corner. The top's SDC files are written from the routed layout
