@@ -1089,7 +1089,10 @@ With ``scan_en`` at 0 the scan ports carry no functional data. A ``scan_in``
 port reaches only the scan input of the first cell of its chain, which is the
 ``SI`` pin of a scan flop or the scan leg of the multiplexer in front of a
 flop that keeps its cell. Both select the functional input while ``scan_en``
-is 0, so no register depends on a ``scan_in`` port. A ``scan_out`` port is
+is 0, so no register depends on a ``scan_in`` port. The scan check of
+``make checks`` shows this on each routed layout: it follows each ``scan_in``
+port through buffers and inverters and fails if the port reaches any input
+other than the first element of its chain. A ``scan_out`` port is
 driven only by the last cell of its chain. It shows a functional register while
 ``scan_en`` is 0, and nothing outside the cluster samples it in functional
 operation. The only transfers on these ports are therefore those of shift, at

@@ -12,7 +12,9 @@ set block [ord::get_db_block]
 
 # Find the chain elements that a net reaches through buffers and inverters
 # Each element is {kind iterm-or-port parity}, where kind is flop, slice or port.
+# Any other input that the net reaches goes to ::stray.
 proc chain_loads {net} {
+    set ::stray {}
     set found {}
     set queue [list $net 0]
     set seen {}
@@ -51,6 +53,8 @@ proc chain_loads {net} {
                 if {$output ne "NULL"} {
                     lappend queue $output [expr {1 - $parity}]
                 }
+            } else {
+                lappend ::stray "[$instance getName]/$pin"
             }
         }
     }
@@ -77,6 +81,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set slice_chain -1
     while {1} {
         set loads [chain_loads $net]
+        # Check that a scan input reaches its chain alone
+        # The functional constraints give the scan ports nine cycles, which
+        # holds only while no functional register depends on them.
+        if {$cells == 0 && $slice < 0 && [llength $::stray]} {
+            error "scan: scan_in\[$chain\] also reaches [join [lrange $::stray 0 4] {, }], outside its chain"
+        }
         if {[llength $loads] != 1} {
             error "scan: chain $chain splits or breaks after $cells cells at net [$net getName] ([llength $loads] next elements)"
         }

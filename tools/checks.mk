@@ -145,6 +145,7 @@ check-cases:
 	@cmp -s rtl/top/invalidation_merge.sv $(CASES)/invalidation_merge.sv && { echo "check cases: the reset case changed nothing"; exit 1; } || true
 	@sed -f tests/cases/flat_timing_short_period.sed constraints/anchoveta_dir_func.sdc > $(CASES)/short_period.sdc
 	@$(PNR_RUN) tests/cases/scan_enable_cut.tcl > $(CASES)/scan_enable_cut_make.log 2>&1
+	@$(PNR_RUN) tests/cases/scan_in_stray_load.tcl > $(CASES)/scan_in_stray_load_make.log 2>&1
 	@$(PNR_RUN) tests/cases/targets_wide_channel.tcl > $(CASES)/targets_wide_channel_make.log 2>&1
 	@$(PYTHON) tests/cases/eco_pin_in_keepout.py $(ECO_DEF) $(CASES)/eco_pin_in_keepout.def
 	@sed -f tests/cases/top_lef_open_m7.sed build/anchoveta_dir/final.lef > $(CASES)/top_lef_open_m7.lef
@@ -157,6 +158,8 @@ check-cases:
 		--revision eco --def $(CASES)/eco_pin_in_keepout.def --settings flow/settings/anchoveta_dir.tcl,outside the south edge); \
 	$(call case_run,scan_enable_cut,$(MAKE) --no-print-directory check-scan-dir_slice \
 		SCAN_DEF_dir_slice=$(CASES)/scan_enable_cut.def,scan: FAIL); \
+	$(call case_run,scan_in_stray_load,$(MAKE) --no-print-directory check-scan-dir_slice \
+		SCAN_DEF_dir_slice=$(CASES)/scan_in_stray_load.def,outside its chain); \
 	$(call case_run,reset_x_inv_mask,$(MAKE) --no-print-directory check-reset RESET_RTL="$(case_rtl)",reset: FAIL); \
 	$(call case_run,flat_timing_short_period,LEVEL=anchoveta_dir MODE=func CORNER=slow OUT=$(CASES)/flat \
 		THREADS=$(CHECK_THREADS) NETLIST=build/anchoveta_dir/final.v SPEF=build/anchoveta_dir/final.spef \
