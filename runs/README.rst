@@ -248,3 +248,16 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - 0 violations
      - 746 added, 120 resized, 194 moved of 68,443 placed cells, 1.55%
      - eco_first.rst
+   * - release run
+     - ``dir_slice``, ``anchoveta_dir``, ``anchoveta_dir_eco``
+     - ``0259dd8`` (inputs unchanged at ``v1.0``)
+     - ``make release`` on a clean clone, empty build: all three layouts
+       rebuilt (identical to ``ef06cc1``'s), SIGNOFF PASS with the release bars
+       at every level, ``make checks`` and ``make checks-eco`` pass; 160 minutes
+     - +49.9 slice, +71.7 top, +13.2 ECO
+     - 0
+     - +8.9 slice, +6.6 top, +6.6 ECO
+     - 0
+     - 0
+     - 5,775 / 10,345 / 10,400 um2 of cells
+     - release.rst

@@ -10,96 +10,90 @@ Misses and writebacks leave on a 128-bit memory link on its own clock. The top
 level `anchoveta_dir` holds the shared logic and eight placed copies of the
 hardened slice `dir_slice`, each with 32 KB of cache, its tags and a 4-way
 sparse directory in 13 SRAMs. A late floorplan revision, `anchoveta_dir_eco`,
-is made by ECO on the routed top: it moves the memory link to the south edge
+is made by ECO on the routed top. It moves the memory link to the south edge
 and takes the core links' longer mesh budget, with the partitions, the clock
 tree and the RTL frozen.
 
-![Routed top level](runs/anchoveta_dir_final.png)
+<img src="runs/anchoveta_dir_final.png" alt="Routed top level" width="450">
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0`, the commit that records its run. `make release`,
+which is `make signoff` with the sign-off command's release bars, ran on a
+clean clone of commit 0259dd8 with an empty build folder. It rebuilt all three layouts, and
+`dir_slice`, `anchoveta_dir` and `anchoveta_dir_eco` each ended SIGNOFF PASS
+with nothing open. `make checks` and `make checks-eco` passed on the same
+build. The commits from 0259dd8 to the release add the hand-off views and
+their read-back, records and documents. They change no file that the sign-off
+runs read, and on the release build they rebuilt no layout stage.
+[runs/release.rst](runs/release.rst) holds the report lines of each level.
+signoff/pending is empty.
 
 ## Targets and results
 
-All three sign-off configurations pass their whole runs: `dir_slice`,
-`anchoveta_dir` and the revision by ECO, `anchoveta_dir_eco` (SIGNOFF PASS on
-the layouts of ef06cc1). Two items stay open in
-[signoff/pending](signoff/pending): the locked planned sizes, which are twice
-the requirements' estimates, and a 2.7 ps setup miss of the revision in the
-project's own flat timing, which the sign-off run does not see. Every figure
-names the run that made it; [runs/README.rst](runs/README.rst) lists the runs
-and their records.
+Every figure below comes from the release run (layouts of 0259dd8, identical
+byte for byte to those of ef06cc1) unless the last column names another.
 
-| target | required | measured | run, commit |
+| target | required | measured | run |
 |---|---|---|---|
-| clk_core period, slice | 1.111 ns at SS | setup +49.9 ps, hold +8.9 ps, every mode and corner | slice sign-off, second, 568e1ac |
-| clk_core and clk_mem, top | 1.111 ns and 1.250 ns at SS | setup +71.7 ps, hold +6.6 ps, 48 of 48 slack items pass (slices by their views) | top whole run 5, ef06cc1, runs/top_signoff.rst |
-| the same after the late change (555 ps core links) | as above | setup +13.2 ps, hold +6.6 ps, 48 of 48 slack items pass; worst core link output +41.8 ps | ECO whole run, runs/eco_first.rst |
-| flat timing across the hierarchy | no negative slack | base: setup +33.3 ps, hold +8.7 ps (SS), +6.7 ps (FF); ECO: setup **-2.7 ps** at `core1_rsp_data[111]` (listed miss, see below), hold +7.6 ps (SS) | runs/flat_timing.rst, ef06cc1 |
-| slew, capacitance, fanout | Liberty and SDC limits | pass at every level and after the ECO | whole runs |
-| hit latency without contention | at most 9 cycles | 8 cycles | bench +test=latency, top whole run 5 |
-| hit data per link | 1 beat per link per cycle | 1.000 (one line per link every four cycles, spread over slices; one slice alone reaches 0.4) | bench +test=workload, top whole run 5 |
-| SLVT share | at most 28% of cells | slice 3.0%, top 14.3%, ECO 14.2% | `make check-targets`, `make check-targets-eco`, ef06cc1 |
-| clock skew and insertion, all sinks | skew at most 5% of the period | slice clk_core 30.7 ps (140 to 264 ps); top clk_core 55.2 ps (366 to 629 ps, against 55.6), clk_mem 12.3 ps | `make check-targets`, ef06cc1 |
-| partition utilization | 53% | 52.1% | `make check-targets`, ef06cc1 |
-| channels between partitions | at most 12 um | 11.988 um | `make check-targets`, ef06cc1 |
-| top aspect | 1.0 to 1.6 | 1.582 (909.09 x 574.56 um) | `make check-targets`, ef06cc1 |
-| keep-out, 40 x 40 um at south-east | no cells, no signal routing | none found, in both revisions | `make check-targets`, `make check-targets-eco`, ef06cc1 |
-| routing layers | slice to M6, top to M7 | slice: no wire above M6; top: routed to M7 | slice sign-off; top flow |
-| static IR drop | 3% per rail, 1.5% per level | slice 0.24% (VDD), 0.25% (VSS); top 1.19% (VDD) and 1.23% (VSS) at the slices, 0.59% and 0.51% at its own cells; both levels 1.43% and 1.48% | slice sign-off, second; top whole run 5; `make check-targets` |
-| slice size | about 26,000 cells | 26,882 cells at synthesis (TRACKERS = 6) | slice sign-off, second |
-| top size | about 15,000 cells | 32,951 cells at synthesis, 67,697 after layout; both levels 247,977 | top whole run 5 |
-| late change: cells added or moved | at most 8% of the top's | 1.55% (746 added, 194 moved, 120 resized by the ECO script's count) | ECO whole run (goals) |
-| late change: clock tree, logic, ports, outline | unchanged | unchanged (frozen check, 4 of 4 items); memory link on the south edge from x 837.90 to 868.08 um | ECO whole run; `make check-floorplan-eco` |
-| DRC and LVS | no class beyond a stock block's | pass at every level and after the ECO (DRC on the sampled windows: 88 of 440 in the slice, 1,056 of 5,278 at the top; three more draws of the slice and one more of the top also clean) | whole runs; `--only drc --seed N` |
-| sign-off verdict | SIGNOFF PASS at every level | dir_slice, anchoveta_dir, anchoveta_dir_eco: SIGNOFF PASS | runs/README.rst |
+| clk_core period, slice | 1.111 ns at SS | setup +49.9 ps, hold +8.9 ps, every mode and corner | release, `dir_slice` |
+| clk_core and clk_mem, top | 1.111 ns and 1.250 ns at SS | setup +71.7 ps, hold +6.6 ps, every slack item passes (slices by their views) | release, `anchoveta_dir` |
+| the same after the late change (555 ps core links) | as above | setup +13.2 ps, hold +6.6 ps; worst core link output +41.8 ps | release, `anchoveta_dir_eco` |
+| flat timing across the hierarchy | no negative slack | base: setup +33.3 ps, hold +21.8 ps (SS), +10.1 ps (FF); revision: setup +3.0 ps, hold +23.2 ps (SS), +10.1 ps (FF) | `make checks`, `make checks-eco` |
+| slew, capacitance, fanout | Liberty and SDC limits | pass at every level and in the revision | release |
+| hit latency without contention | at most 9 cycles | 8 cycles | bench `+test=latency`, release |
+| hit data per link | 1 beat per link per cycle | 1.000 (spread over slices; one slice alone reaches 0.4) | bench `+test=workload`, release |
+| SLVT share | at most 28% of cells | slice 3.0%, top 14.3%, revision 14.2% | `make checks`, `make checks-eco` |
+| clock skew, all sinks | at most 5% of the period | slice clk_core 30.7 ps; top clk_core 55.2 ps against 55.6 ps, clk_mem 12.3 ps | `make checks` |
+| partition utilization | 53% | 52.1% | `make checks` |
+| channels between partitions | at most 12 um | 11.988 um | `make checks` |
+| top aspect | 1.0 to 1.6 | 1.582 (909.09 x 574.56 um) | `make checks` |
+| outline | slice at most 43,140 um2, top at most 522,330 um2 | 43,133.5 um2 and 522,327 um2 | release (goals) |
+| keep-out, 40 x 40 um at south-east | no cells, no signal routing | none found, in both revisions | `make checks`, `make checks-eco` |
+| routing layers | slice to M6, top to M7 | as required | release |
+| static IR drop | 3% per rail, 1.5% per level | slice 0.24% (VDD), 0.25% (VSS); top 1.19% and 1.23% at the slices, 0.59% and 0.51% at its own cells; both levels 1.43% and 1.48% | release; own cells from top whole run 5 on the same layout; `make checks` |
+| slice size | about 26,000 cells (estimate) | 26,882 cells at synthesis with TRACKERS = 6 | release |
+| top size | about 15,000 cells (estimate) | 32,951 cells at synthesis, 67,697 placed; the plan sets about 33,000, because its storage alone is about 15,000 registers | release |
+| late change: cells added or moved | at most 8% of the top's | 1.55% (746 added, 120 resized, 194 moved of 68,443 placed cells) | release (goals), ECO log |
+| late change: clock tree, logic, ports, outline | unchanged | unchanged (frozen, 4 of 4 items) | release |
+| DRC and LVS | no class beyond a stock block's | pass at every level (DRC on sampled windows: 88 of 440 in the slice, 1,056 of 5,278 at the top) | release |
+| hand-off views | both revisions | built, and read back: abstracts against the floorplans, 16 port arcs per corner within 1.1 ps | `make handoff`, `make check-handoff` |
+| sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS with the release bars at all three | release |
 
 ## Status
 
-The RTL is frozen at commit 0247ff9, and later RTL changes need a reason from
-a report, a review or a failing test. Every level and the revision by ECO pass
-their whole sign-off runs.
+Closed: every level and the revision by ECO pass sign-off with the release
+bars from a clean checkout, every own check passes, and every own check fails
+on its bad input (`make check-cases`, ten cases). The hand-off views of both
+revisions are built and read back.
 
-The top's third whole run had failed on static IR drop (4.57% and 4.81% at the
-slices) and on 64 DRC markers inside the slices. The drop analysis draws each
-slice's current from the middle of its M6 supply pins, so the top's grid now
-has an M7 pair on each side of every slice's middle, M8 pairs every 6 um and
-M9 straps every 10 um for each rail. The markers were vias from a slice M5
-strap onto an SRAM supply pin 37 nm from the read-data wires' ends; the
-slice's M5 straps now stand clear of every SRAM pin edge. Causes, trials and
-figures are in [runs/top_signoff.rst](runs/top_signoff.rst) and in rows DR-25
-and DR-26 of the design review.
+Open, and watched:
 
-The late change is built by `make eco` on the routed top and adds or moves
-1.55% of the top's cells with the clock tree unchanged. The project's own flat
-timing of the revision misses setup by 2.7 ps at one core response port, where
-the sign-off run passes with +13.2 ps worst. The port budget counts from the
-register whose clock arrives nearest the mean of all `clk_core` registers, and
-in flat timing those are mostly the slices', so the flat run reads port paths
-worse than the sign-off run, which sees the slices by their views. `make
-checks-eco` fails on it, and it stays listed.
+- The top's clk_core skew over all sinks, slices included, is 55.2 ps against
+  55.6 ps allowed. Any rebuild of the base that changes a clock tree or the
+  slice's timing views must check it again.
+- DRC is sampled at each level. Further draws of the slice (three) and of the
+  top (one) were clean.
+- Layout doubles the top's cell count, mostly with repeaters that timing-driven
+  global placement leaves on the spine buses. A fix for a later base is
+  proposed in [runs/top_cells.rst](runs/top_cells.rst), and the released
+  layouts do not take it.
+- Paths through the SRAMs rest on their typical-only timing views and are
+  estimates, and so are the SRAMs' power and IR figures.
 
-The whole runs were made one at a time from the built layouts: about 20
-minutes for the slice with `-j 8`, and 70 for each revision of the top with
-`-j 12`. `make signoff` has not been run end to end from a clean checkout; its
-stages were run one by one for the figures above. On a clean clone of 7db4cda
-with an empty HOME, `make signoff-layout` rebuilt all three layouts in 7
-minutes: their DEFs, the slice's LEF and its slow view are byte for byte the
-ones signed off, and the GDS files differ only in the stream's date (KLayout's
-layout comparison finds their geometry identical). A clean clone of 5c99f71
-ran CI's `make ci` to exit 0 in 14 minutes.
+Known limits of the design as released:
 
-Known limits of the design as it stands, each recorded in
-[doc/design_review.rst](doc/design_review.rst):
-
-- A slice issues an operation that uses its data array at most every three to
-  four cycles, so a same-set request never meets the previous update in the
-  next cycle. The plan's bypass for that case is not needed, but the slice's
-  peak rate is one line every four cycles.
 - Hits that all go to one slice come back at 0.4 beats per cycle, because each
   slice has one line of response buffer at the top. Traffic spread over the
   slices, as consecutive lines are, reaches the full beat per link per cycle.
-- The top is more than twice the requirements' size estimate, because the
-  storage that the plan asks for is about 15,000 registers.
-- The memory bridge grants each slice one request flit of credit, so a
-  slice's memory write takes about 20 cycles.
+- The memory bridge grants each slice one request flit of credit, so a slice's
+  memory write takes about 20 cycles.
+- The spine is sized by its 2,500 bus wires, not by its cells, so its rows are
+  mostly empty. The top's own rows, outside the slices, hold 10,345 um2 of
+  cells in about 170,900 um2 of core (6%, release run), and those of the east
+  strip north and south of the spine hold none (layout picture above).
+- A slice issues an operation that uses its data array at most every three to
+  four cycles, so its peak rate is one line every four cycles.
 
 ## Using the repository
 
@@ -118,8 +112,10 @@ check.
 | `make place-dir_slice`, `make place-anchoveta_dir` | synthesis through placement and scan stitching |
 | `make signoff-layout` | both levels to routed databases, GDS, DEF, netlists, SPEF and the slice's LEF and Liberty views, the late change by ECO, and the timing models of both revisions of the top |
 | `make eco` | the late change alone, on the routed top |
-| `make signoff` | everything above from a clean checkout, then the sign-off command on the slice and both revisions of the top, and the project's own checks |
-| `make handoff` | the hand-off views of the slice and both revisions of the top, in `build/handoff` |
+| `make signoff` | everything above from a clean checkout, then the sign-off command on the slice and both revisions of the top (one at a time, 12 jobs each), and the project's own checks |
+| `make release` | `make signoff` with the sign-off command's release bars |
+| `make handoff` | the hand-off views of the slice and both revisions of the top, in `build/handoff`: GDS, DEF, netlists, SPEF, LEF abstracts, Liberty views and models, SDC by mode and the ECO files |
+| `make check-handoff` | the top's abstracts and timing models read back against the floorplans and the routed timing |
 | `make checks`, `make checks-eco` | the own checks on the base top and on the revision: scan shift, four-state reset, flat timing and the targets that the sign-off command does not measure |
 | `make check-cases` | each own check on its bad input, where it must fail |
 
