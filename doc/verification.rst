@@ -25,8 +25,9 @@ against. It reaches no signal inside the design and writes no file.
    * - ``tb/tb_helpers.svh``, ``tb/tb_runs.svh``
      - helper tasks and the runs
    * - ``tests/cases/*.svh``
-     - one task for each directed case of the :doc:`design_review` and for
-       each counterexample of the :doc:`protocol_models`
+     - one task for each directed case of the :doc:`design_review`, for
+       each counterexample of the :doc:`protocol_models`, and for each case of
+       the bench's own
 
 Model
 -----
@@ -94,7 +95,9 @@ Checks
    * - replacement
      - After ten misses, one at a time, in an empty cache set, the tree
        pseudo-LRU has evicted the lines of ways 0 and 4, so the other eight
-       lines hit and send no memory read.
+       lines hit and send no memory read. After fifteen such misses it has
+       evicted ways 0, 4, 2, 6, 1, 5 and 3 in that order, so the last eight
+       lines hit.
    * - memory merge
      - While slices 3 and 7 both hold memory reads behind a full request
        FIFO, column 3 takes them in turn, so two reads of one slice follow
@@ -162,11 +165,12 @@ Runs
        lines that other cores hold, private traffic inside them, writebacks and
        clearing, reads by other cores afterwards, reuse of an entry by an owner
        whose next requests follow the range write at once, a refused size
-       code, and case ``range_owner_on_link1``.
+       code, and cases ``range_owner_on_link1`` and
+       ``private_reads_during_resize``.
    * - ``+test=victims``
-     - Cases ``cache_replacement_order``, ``dirty_victim_trackers``,
-       ``memory_merge_round_robin`` and ``directory_replacement_order`` in
-       every slice, then eight owners in one
+     - Cases ``cache_replacement_order``, ``cache_replacement_second_pass``,
+       ``dirty_victim_trackers``, ``memory_merge_round_robin`` and
+       ``directory_replacement_order`` in every slice, then eight owners in one
        directory set, 16 misses at once on one slice with slow memory, several
        misses on one line, then random traffic on crowded sets.
    * - ``+test=resize``
@@ -174,11 +178,13 @@ Runs
        and two size packets from both links in one cycle, all under traffic,
        with a capacity check at 256 entries.
    * - ``+test=reset_core``
-     - Cases ``dr18_first_cycle``, ``dr8_double_reset`` and
-       ``dr17_write_in_flight``, then traffic.
+     - Cases ``dr18_first_cycle``, ``dr8_double_reset``,
+       ``dr17_write_in_flight`` and ``directory_size_after_reset``, then
+       traffic.
    * - ``+test=reset_mem``
      - A memory-domain reset in mid-traffic while a memory write is out, an
-       access in the first cycle after it, then case ``dr7_dirty_victim``.
+       access in the first cycle after it, then cases ``dr7_dirty_victim`` and
+       ``partial_read_restart``.
    * - ``+test=directed``
      - The other cases of the design review, in order.
    * - ``+test=protocol``
@@ -286,6 +292,24 @@ Runs
    * - ``range_owner_on_link1``
      - Range entry 7 for core 9, sent from link 0, over six lines of one
        directory set that core 9 then owns privately, and the range cleared.
+   * - ``cache_replacement_second_pass``
+     - Fifteen shared reads of new lines in one cache set of each slice, one
+       at a time, then the last eight lines read again, which must hit.
+   * - ``private_reads_during_resize``
+     - A range for core 3 over twelve lines of slice 0, and core 3's private
+       reads of them every 30 cycles while a resize to 512 entries, sent from
+       link 1, walks the directory. At least eight reads must be sent before
+       the size packet is answered.
+   * - ``directory_size_after_reset``
+     - A size packet for 256 entries, a core-domain reset, then shared reads
+       by cores 0 to 7 of eight lines of slice 0 that share one directory set
+       at 256 entries but fall two into each of four sets at 1,024. No
+       invalidation may follow.
+   * - ``partial_read_restart``
+     - Six misses on slice 0. Once memory has sent beats 0 and 1 of the read
+       for tracker 4, the memory agent sends nothing more until both beats have
+       left the response FIFO, and the memory domain is then reset. Every read
+       must return its own four beats.
 
 The cases of ``+test=protocol`` follow the steps of the
 :doc:`protocol_models` literally, with core 0 and core 1 on link 0 and core 8
@@ -448,3 +472,81 @@ mutations applied by hand, which passed, but they are not proved.
        reads the first victim beat, so it enters that state with the first
        beat, the four beats follow in consecutive cycles, and it leaves on the
        fourth. ``victim_valid`` is high in every cycle of that state.
+
+The mutants check of ``dir_slice`` runs the same testbench against each
+mutant of the slice. It passes its bar, and at release 1.0 it left the seven
+survivors below. Each survivor was applied by hand to a copy of the frozen RTL
+(0247ff9) in every slice, and all twelve runs were made on that copy with the
+simulator. Three new cases fail on their mutant and pass on the RTL. The
+mutants check, run again with the new cases (``--only bench,coverage,mutants``
+after ``v1.0``), catches those three and leaves four survivors, each argued
+equivalent below. The arguments were checked by running all twelve runs on
+hand-mutated copies, but they are not proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - status
+   * - ``slice_tracker.sv`` line 155, tracker 4's beat count cleared by the
+       restart pulse in its issued state instead of its memory wait state
+     - Caught by case ``partial_read_restart`` in ``+test=reset_mem``. In the
+       issued state the count is already 0, so a tracker that holds part of
+       a read answer when the restart pulse arrives keeps its count. It then
+       stores the first beats of the read sent again behind the stale ones,
+       and completes after two of them. The core receives the old
+       beats 0 and 1 and the new beats 0 and 1 in place of beats 2 and 3, and
+       the run fails on the beat check.
+   * - ``slice_rsp_out.sv`` line 45, ``rsp_status`` reset to 1
+     - Equivalent at the ports of ``anchoveta_dir``. The register takes a new
+       value with the slice's first response flit, so the change is seen only
+       while ``rsp_valid`` is low. The top's response buffer stores a beat
+       only with ``rsp_valid``, and the merge grants only a slice whose head
+       is valid, so no register of the top takes the changed value. The
+       :doc:`interface` document does not define ``rsp_status`` of
+       ``dir_slice`` while ``rsp_valid`` is low.
+   * - ``slice_plru.sv`` line 25, bit 4 of the cache pseudo-LRU read as 0
+     - Caught by case ``cache_replacement_second_pass`` in ``+test=victims``.
+       Bit 4 chooses between ways 2 and 3, so the mutant always evicts way 2
+       of that pair. The ten misses of ``cache_replacement_order`` never choose
+       the pair after way 2 has been used last. The fifteenth miss of the new
+       case does, and must evict way 3. The mutant evicts way 2 in every slice,
+       and the line it held is read from memory again.
+   * - ``slice_pipeline.sv`` line 1086, ``s5_walk_stall`` reset to 1
+     - Equivalent. The register is loaded in every cycle out of reset, so the
+       reset value lasts only until the first edge after reset. The walker
+       reads it only with a walk step valid in stage 5, and ``s5_valid`` is
+       also reset. No operation reaches stage 5 before the array clear has
+       ended 256 cycles later.
+   * - ``slice_walker.sv`` line 98, the ``IDLE`` case match taken as true in
+       the logic of ``size``
+     - Equivalent. The mutant loads ``size`` on ``start`` with
+       ``start_resize`` in any state, not only when the next state is
+       ``IDLE``. The top sends ``walk_start`` only to an idle walker, since the
+       configuration unit takes one packet at a time and starts the next walk
+       only after the last ``walk_done``, and the walker leaves ``IDLE`` only on
+       ``start``. The sign-off mutants run after the new cases still lists it.
+       A different hand mutation, which loads the size in every idle cycle in
+       which ``walk_resize`` is high, reloads the last size packet's size
+       after a core-domain reset, where the :doc:`specification` requires
+       1,024 entries. Case ``directory_size_after_reset`` in
+       ``+test=reset_core`` catches that one and stays as a test of the reset
+       value: it fills one directory set at 256 entries with eight lines that
+       need no victim at 1,024.
+   * - ``slice_pipeline.sv`` line 302, link grant without ``!walk_request``
+     - Caught by case ``private_reads_during_resize`` in
+       ``+test=noncoherent``. While a walk runs only non-coherent heads are
+       eligible. The mutant grants such a head in the same cycle as a walk
+       step. The step is issued, but the link is marked in flight and nothing
+       retires it, so that link of the slice stalls. Core 3's first private
+       read is never answered and the run stops at the request timeout.
+   * - ``slice_pipeline.sv`` line 1293, ``d1_rsp_array`` without reset
+     - Equivalent. At the first edge of a core-domain reset the register takes
+       one more value from the data stage, and 0 from the second edge on,
+       because the data sequence is reset at the first. It only raises the
+       response register's ``flit_valid``, and that register holds
+       ``rsp_valid`` low for as long as ``rst_core_n`` is low, so only
+       ``rsp_data`` changes while ``rsp_valid`` is low. The slice always sees
+       at least two edges of reset, because the top's synchronizer releases it
+       two cycles after ``rst_core_n`` rises.

@@ -261,3 +261,15 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - 0
      - 5,775 / 10,345 / 10,400 um2 of cells
      - release.rst
+   * - mutants after the release
+     - ``dir_slice``, ``anchoveta_dir``
+     - after ``v1.0``, with the slice survivors' cases
+     - ``--only bench,coverage,mutants``: all pass; the slice's survivors fall
+       from seven to four (each argued equivalent), the top keeps its five
+     -
+     -
+     -
+     -
+     -
+     -
+     - doc/verification.rst

@@ -507,10 +507,14 @@ module anchoveta_dir_tb;
   `include "dr17_write_in_flight.svh"
   `include "dr18_first_cycle.svh"
   `include "cache_replacement_order.svh"
+  `include "cache_replacement_second_pass.svh"
   `include "directory_replacement_order.svh"
   `include "dirty_victim_trackers.svh"
   `include "memory_merge_round_robin.svh"
   `include "range_owner_on_link1.svh"
+  `include "private_reads_during_resize.svh"
+  `include "directory_size_after_reset.svh"
+  `include "partial_read_restart.svh"
 
   // Counterexamples of the protocol models
   `include "recall_crosses_writeback.svh"

@@ -225,6 +225,7 @@
     configure(1, size_word(3));
     wait_cycles(200);
     range_owner_on_link1();
+    private_reads_during_resize();
   endtask
 
   // Directory victims, full trackers and misses on one line
@@ -237,6 +238,7 @@
     cores.store_percent = 100;
     reset_both();
     cache_replacement_order();
+    cache_replacement_second_pass();
     dirty_victim_trackers();
     memory_merge_round_robin();
     directory_replacement_order();
@@ -345,6 +347,8 @@
       dr8_double_reset();
     if (wanted("dr17_write_in_flight"))
       dr17_write_in_flight();
+    if (wanted("directory_size_after_reset"))
+      directory_size_after_reset();
     build_shared_pool();
     build_private_pools(4);
     cores.traffic_on = 1;
@@ -381,6 +385,8 @@
       mem_reset_mid_traffic();
     if (wanted("dr7_dirty_victim"))
       dr7_dirty_victim();
+    if (wanted("partial_read_restart"))
+      partial_read_restart();
   endtask
 
   // Random traffic over crowded cache sets, and a memory-domain reset while a write is out

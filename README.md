@@ -67,6 +67,13 @@ bars from a clean checkout, every own check passes, and every own check fails
 on its bad input (`make check-cases`, ten cases). The hand-off views of both
 revisions are built and read back.
 
+After the release, three directed cases were added for survivors of the
+slice's mutants run and one for the directory size after a core-domain reset.
+With them the bench, coverage and mutants checks pass on both levels
+(`--only bench,coverage,mutants`), and the slice's survivors fall from seven
+to four, each argued equivalent in [doc/verification.rst](doc/verification.rst).
+They change the testbench only, so the release runs stand for the design.
+
 Open, and watched:
 
 - The top's clk_core skew over all sinks, slices included, is 55.2 ps against
