@@ -273,3 +273,15 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      -
      -
      - doc/verification.rst
+   * - revision DRC, second draw
+     - ``anchoveta_dir_eco``
+     - release build
+     - ``--only drc --seed 1``: 3 of 3 items pass on another 1,056 of 5,278
+       windows (983,692 stock-only markers, not judged)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - this table

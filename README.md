@@ -79,8 +79,8 @@ Open, and watched:
 - The top's clk_core skew over all sinks, slices included, is 55.2 ps against
   55.6 ps allowed. Any rebuild of the base that changes a clock tree or the
   slice's timing views must check it again.
-- DRC is sampled at each level. Further draws of the slice (three) and of the
-  top (one) were clean.
+- DRC is sampled at each level. Further draws of the slice (three), the top
+  (one) and the revision (one, on the release build) were clean.
 - Layout doubles the top's cell count, mostly with repeaters that timing-driven
   global placement leaves on the spine buses. A fix for a later base is
   proposed in [runs/top_cells.rst](runs/top_cells.rst), and the released
