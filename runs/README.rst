@@ -285,3 +285,15 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - 0
      -
      - this table
+   * - spine repeater trials
+     - ``anchoveta_dir``
+     - after ``8e25a29``, flow of 1.0 with trial settings
+     - global placement and scan stitch, six variants of the placer's kept
+       repairs, ``repair_design``'s wire limit and the repairs' area price
+     - +33.5 (proposed fix, estimated wires)
+     - 0
+     - -6.3 (ideal clocks)
+     - final placer overflow 0.099
+     - not routed
+     - 59,672 to 61,451 placed cells, 1.0: 59,869
+     - top_cells_recovery.rst

@@ -4,7 +4,8 @@ set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "anchoveta_dir"}]
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$level"}]
 source flow/settings/$level.tcl
 source flow/liberty.tcl
-read_db $build/final.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+read_db $build/$stage.odb
 source $kit/setRC.tcl
 set_thread_count 4
 set block [ord::get_db_block]
@@ -93,7 +94,7 @@ foreach instance [$block getInsts] {
     }
     lappend cells $instance
 }
-puts "cell_breakdown: [llength $cells] placed cells and [llength $blocks] blocks in $build/final.odb"
+puts "cell_breakdown: [llength $cells] placed cells and [llength $blocks] blocks in $build/$stage.odb"
 
 # Join nets through the repeaters that layout added
 # A repeater is a buffer or inverter that synthesis did not make, clock tree
@@ -276,6 +277,11 @@ foreach instance $cells {
 puts "cell_breakdown: [dict size $global_added] cells added by global placement, $global_kept of them placed"
 
 # Measure the routed wires of the spine trees
+# A placed database has no wires yet, so it ends with the counts.
+if {$stage ne "final"} {
+    puts "cell_breakdown: $stage has no routed wires, so the spine wires are not measured"
+    exit
+}
 set tree_repeaters {}
 foreach instance [dict keys $spine_cells] {
     dict incr tree_repeaters [root_of [[$instance findITerm Y] getNet]]

@@ -69,3 +69,12 @@ min = 1.0
 [[goal]]
 figure = "die_area_um2"
 max = 522330
+
+# The top's own cells after the spine repeaters are recovered (1.0: 67,697 placed cells, 10,345 um2)
+[[goal]]
+figure = "placed_cells"
+max = 56000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9600

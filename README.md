@@ -18,16 +18,20 @@ tree and the RTL frozen.
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`, the commit that records its run. `make release`,
-which is `make signoff` with the sign-off command's release bars, ran on a
-clean clone of commit 0259dd8 with an empty build folder. It rebuilt all three layouts, and
-`dir_slice`, `anchoveta_dir` and `anchoveta_dir_eco` each ended SIGNOFF PASS
-with nothing open. `make checks` and `make checks-eco` passed on the same
-build. The commits from 0259dd8 to the release add the hand-off views and
-their read-back, records and documents. They change no file that the sign-off
-runs read, and on the release build they rebuilt no layout stage.
-[runs/release.rst](runs/release.rst) holds the report lines of each level.
-signoff/pending is empty.
+Release 1.0 is commit 8e25a29. To rebuild it, check that commit out into a
+clean clone with an empty `build/` and run `make release`, which is
+`make signoff` with the sign-off command's release bars. That run, made on a
+clean clone of commit 0259dd8 (whose layout inputs equal 8e25a29's), rebuilt all
+three layouts, and `dir_slice`, `anchoveta_dir` and `anchoveta_dir_eco` each
+ended SIGNOFF PASS with nothing open. `make checks` and `make checks-eco`
+passed on the same build. [runs/release.rst](runs/release.rst) holds the
+report lines of each level.
+
+Release 1.1, which recovers the top's spine repeaters and restores the
+`clk_core` skew margin, is not made yet. Its two new goals on the top
+(`placed_cells` at most 56,000 and `cell_area_um2` at most 9,600 um2) are not
+met by the 1.0 layout and stand in signoff/pending, so the figures below are
+still those of release 1.0. See *Status*.
 
 ## Targets and results
 
@@ -73,6 +77,19 @@ With them the bench, coverage and mutants checks pass on both levels
 (`--only bench,coverage,mutants`), and the slice's survivors fall from seven
 to four, each argued equivalent in [doc/verification.rst](doc/verification.rst).
 They change the testbench only, so the release runs stand for the design.
+
+Open for release 1.1:
+
+- The top's two new goals, at most 56,000 placed cells and 9,600 um2 of cell
+  area, are not met (release 1.0: 67,697 cells and 10,345 um2, revision 68,443
+  and 10,400 um2) and stand in signoff/pending. The repeater fix proposed in
+  [runs/top_cells.rst](runs/top_cells.rst) was tried at placement in six
+  variants and left the count within 3% of 1.0's, because the repairs after
+  placement put the spine repeaters back
+  ([runs/top_cells_recovery.rst](runs/top_cells_recovery.rst)). The base flow
+  is unchanged, so a build of this commit gives the layouts of release 1.0.
+- The `clk_core` skew margin, the revision by ECO on a new base, the slice's
+  standalone hand-off constraints and the 1.1 release run are not started.
 
 Open, and watched:
 
