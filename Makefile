@@ -55,14 +55,15 @@ release:
 # abstracts and timing views of the slice and the top, and the ECO script with
 # its settings, pin script and constraint patch
 # The kit has one set of extraction rules, so a level's single extraction
-# (final.spef) serves every corner and is handed off once. The top's
-# constraints go out with their port references written out.
+# (final.spef) serves every corner and is handed off once. The constraints of
+# the slice and the top go out with their port references written out.
 HANDOFF := build/handoff
 handoff: signoff-layout
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dir_slice $(HANDOFF)/anchoveta_dir $(HANDOFF)/anchoveta_dir_eco
 	@cp build/dir_slice/final.gds build/dir_slice/final.def build/dir_slice/final.v build/dir_slice/final.spef \
 		build/dir_slice/final.lef build/dir_slice/dir_slice_slow.lib build/dir_slice/dir_slice_typical.lib \
-		build/dir_slice/dir_slice_fast.lib constraints/dir_slice_func.sdc constraints/dir_slice_shift.sdc $(HANDOFF)/dir_slice
+		build/dir_slice/dir_slice_fast.lib $(HANDOFF)/dir_slice
+	@for mode in func shift; do cp build/dir_slice/handoff_$$mode.sdc $(HANDOFF)/dir_slice/dir_slice_$$mode.sdc; done
 	@cp build/anchoveta_dir/final.gds build/anchoveta_dir/final.def build/anchoveta_dir/final.v \
 		build/anchoveta_dir/final.spef build/anchoveta_dir/final.lef build/anchoveta_dir/anchoveta_dir_*.lib \
 		$(HANDOFF)/anchoveta_dir

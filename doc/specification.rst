@@ -986,6 +986,39 @@ is 4 x 199.69 + 3 x 11.99 + 70.04 + 2 x 2.16 = 909.09 um wide and 2 x 216.00 +
 vertical tracks on M3, M5 and M7, against about 1,050 link signals, which is
 why the link wires cross the slices instead.
 
+Spine repeaters
+~~~~~~~~~~~~~~~
+
+A ``BUFx4`` stage on the spine costs least per 100 um of wire at a spacing of
+about 200 um on M4 (76 ps at the slow corner, 77 ps at 150 um and 81 ps at
+300 um) and within 1 ps of the least on M6 (63 ps at 200 um, 62 ps at 300 um),
+from the stage delays of the record *Cell growth of the routed top*. The spine
+therefore takes one repeater per slice column: the columns stand 199.69 +
+11.99 = 211.68 um apart, the spacing of least delay on M4 to within 1 ps per
+100 um. The layout holds to it in four steps:
+
+#. The spine buses are estimated and routed on M4 to M7, the layers of the
+   spine's height above and the vertical layers that join them to the slices'
+   M5 pins, not on the placement estimate of 32.3 ohm/um, which counts M2 and
+   M3 in.
+#. Timing-driven placement keeps none of its own repairs. Its early pass of
+   ``repair_design`` ran on cells still spreading and left short chains of small
+   inverters on the buses, about one per 70 um.
+#. Each net that a top cell drives into the slices gets one buffer at each
+   slice column that it reaches, on the driver's track of the spine, chained
+   outwards from the driver on each side, with no buffer at a column within
+   60 um of the driver. A buffer that drives the next one starts as
+   ``BUFx6f``, the last of a chain as ``BUFx4``, and each grows one size at a
+   time, up to ``BUFx16f``, until the pins that it drives keep 190 ps of slew
+   on the estimate, which leaves room under the slices' input limits of 232 to
+   246 ps for the coupling of the routed buses. ``repair_design`` then cuts no
+   unbuffered wire longer than 200 um, the spacing of least delay.
+#. Setup repair, at placement, after the clock tree and on the global routes,
+   sizes cells on the spine paths but does not buffer the spine trees again.
+   Left free, its first pass buffered every tree anew as a whole with small
+   inverters, and took three times the repeaters. ``repair_design`` and hold
+   repair stay free on the spine after placement.
+
 Port and boundary timing
 ------------------------
 

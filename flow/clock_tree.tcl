@@ -11,6 +11,10 @@ set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 
 set_routing_layers -signal $routing_layers -clock $clock_layers
+if {[info exists spine_layers]} {
+    source flow/spine.tcl
+    spine_layers $spine_layers
+}
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Buffer every port, so that each port that switches has its own driver or load
@@ -82,9 +86,16 @@ if {[llength $srams]} {
         [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
 }
 
-# Repair setup at both corners
+# Repair setup at both corners, with the spine trees held as planned and
+# buffered for slew alone
 repair_design
+if {[info exists spine_layers]} {
+    hold_spine 1
+}
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists spine_layers]} {
+    hold_spine 0
+}
 
 # Put one delay stage ahead of the SRAM loads of each net that misses hold there
 # Each address, data and enable net fans out to several SRAMs, so a stage on

@@ -26,7 +26,15 @@ proc check_route {report} {
 }
 
 # Route on the tracks
+# The spine's global routes already keep to its layers. Kept as a rule of the
+# nets, the layers sent the router's pin access to the slices into a long
+# second search, so the tracks follow the guides alone.
 set_routing_layers -signal $routing_layers -clock $clock_layers
+if {[info exists spine_layers]} {
+    set_net_routing -reset [get_nets [lmap net [[ord::get_db_block] getNets] {
+        expr {[$net isSpecial] ? [continue] : [$net getName]}
+    }]]
+}
 lassign [split $routing_layers -] bottom top
 set route_options [list -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $route_seed \
     -output_drc $build/10_detailed_route.drc -verbose 1]

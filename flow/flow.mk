@@ -72,7 +72,8 @@ stage_run = @start=$$(date +%s); \
 	|| { tail -40 $(call stage_log,$(1),$(2),$(3)); exit 1; }; \
 	$(if $(4),grep -h -E '^[a-z_]+(\.[a-z]+)?: ' $(call stage_log,$(1),$(2),$(3)) | sed 's/^/$(4) $(1): /';) \
 	echo "$(or $(4),place) $(1): $(2)$(if $(filter shift,$(3)), (shift)) in $$(($$(date +%s) - start)) s"
-stage_inputs = flow/settings/$(1).tcl flow/lef.tcl flow/liberty.tcl flow/constraints.tcl constraints/$(1)_func.sdc \
+stage_inputs = flow/settings/$(1).tcl flow/lef.tcl flow/liberty.tcl flow/constraints.tcl flow/spine.tcl \
+	constraints/$(1)_func.sdc \
 	$($(1)_views)
 
 # The top reads the slice as a block, by its abstract and its timing view
@@ -325,8 +326,20 @@ $(eval $(call top_view_rules,anchoveta_dir_eco,$(ECO)/anchoveta_dir_func.sdc))
 layout-anchoveta_dir_eco: $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds $(ECO)/final.png
 eco: layout-anchoveta_dir_eco
 
+# The slice's constraints of each mode for the chip, with the port reference
+# written out as for the top
+build/dir_slice/handoff_func.sdc: $(call stamp,build/dir_slice/final.odb flow/handoff_sdc.tcl \
+		constraints/dir_slice_func.sdc $(call route_inputs,dir_slice))
+build/dir_slice/handoff_shift.sdc: $(call stamp,build/dir_slice/final.odb flow/handoff_sdc.tcl \
+		constraints/dir_slice_shift.sdc $(call route_inputs,dir_slice))
+build/dir_slice/handoff_%.sdc:
+	@LEVEL=dir_slice BUILD=build/dir_slice SDC=constraints/dir_slice_$*.sdc OUT=$@ $(PNR_RUN) flow/handoff_sdc.tcl \
+		> build/dir_slice/handoff_$*.log 2>&1 || { tail -20 build/dir_slice/handoff_$*.log; rm -f $@; exit 1; }
+	@echo "views dir_slice: $* constraints for the chip"
+
 .PHONY: views-dir_slice signoff-layout
-views-dir_slice: build/dir_slice/final.lef $(patsubst %,build/dir_slice/dir_slice_%.lib,slow typical fast)
+views-dir_slice: build/dir_slice/final.lef $(patsubst %,build/dir_slice/dir_slice_%.lib,slow typical fast) \
+	build/dir_slice/handoff_func.sdc build/dir_slice/handoff_shift.sdc
 
 signoff-layout: layout-dir_slice views-dir_slice layout-anchoveta_dir build/anchoveta_dir/bumps.toml \
 	layout-anchoveta_dir_eco views-anchoveta_dir views-anchoveta_dir_eco

@@ -13,6 +13,10 @@ set_thread_count $::env(THREADS)
 
 # Route on the grid of gcells, and stop on overflow
 set_routing_layers -signal $routing_layers -clock $clock_layers
+if {[info exists spine_layers]} {
+    source flow/spine.tcl
+    spine_layers $spine_layers
+}
 set_global_routing_layer_adjustment $routing_layers $layer_adjustment
 global_route -congestion_report_file $build/congestion.rpt -verbose
 
@@ -20,7 +24,13 @@ global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "global_route: routed, setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [format %.1f [worst_slack -min]] ps"
 repair_design
+if {[info exists spine_layers]} {
+    hold_spine 1
+}
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists spine_layers]} {
+    hold_spine 0
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_OPTIONS)
 detailed_placement

@@ -190,12 +190,32 @@ dict for {clock chains} $chains_of {
 }
 global_connect
 
+# The top's spine buses get their planned repeaters first, each sized for the
+# slew limits of the pins that it drives
+if {[info exists spine_layers]} {
+    source flow/spine.tcl
+    spine_layers $spine_layers
+    plan_spine_repeaters $spine_chain_repeater $spine_end_repeater $spine_near
+    size_spine_repeaters $spine_repeater_ladder 8 $spine_slew_target
+    hold_planned_repeaters
+}
+
 # Repair slew, load and fanout, then setup, then legalize
+set design_options {}
+if {[info exists max_wire_length]} {
+    lappend design_options -max_wire_length $max_wire_length
+}
 estimate_parasitics -placement
-repair_design
+repair_design {*}$design_options
 puts "place: setup WNS [format %.1f [worst_slack -max]] ps before timing repair"
 report_checks -path_delay max -group_path_count 20 -format end > $build/placed.unrepaired.txt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $build/placed.unrepaired.txt
+
+# Setup repair sizes the cells along the spine but buffers none of its trees
+# again: buffered anew as a whole, they took three times the repeaters
+if {[info exists spine_layers]} {
+    hold_spine 1
+}
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
@@ -203,6 +223,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+if {[info exists spine_layers]} {
+    hold_spine 0
+}
 check_placement -verbose
 
 write_db $build/placed.odb

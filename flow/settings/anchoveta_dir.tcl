@@ -52,6 +52,13 @@ set scan_band 5.0
 set synchronizers {*u_read_gray *u_write_gray *u_core_running *u_core_reset *u_mem_reset *u_bridge_reset *u_draining}
 
 # Placement
+# The spine repeater plan (flow/settings/anchoveta_dir_spine.tcl) is not part
+# of the base: routed, it cut the top to 60,931 cells, but the unchanged ECO
+# then left 20 routing violations in the crowded middle of the spine
+# (runs/spine_recovery.rst). SPINE_PLAN=1 in a clean build folder takes it in.
+if {[info exists ::env(SPINE_PLAN)] && $::env(SPINE_PLAN)} {
+    source flow/settings/anchoveta_dir_spine.tcl
+}
 set routing_layers M2-M7
 set clock_layers M4-M7
 set setup_margin 0

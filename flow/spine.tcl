@@ -1,0 +1,208 @@
+# Spine buses of the top: their routing layers, their planned repeaters, and
+# the hold that keeps the later repairs from buffering them again
+#
+# The specification (Floorplan, "Spine and die") gives the spine's buses M4 and
+# M6, and spaces their repeaters at one slice column. A spine net is a signal
+# net that reaches an input or output of a slice other than its clock, followed
+# through the repeaters that repair_design and the plan below put on it.
+
+# Nets of the spine trees, by name
+proc spine_tree_nets {} {
+    set block [ord::get_db_block]
+    set todo {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[string match -nocase clk* [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![llength [$net getBTerms]]} {
+                lappend todo $net
+            }
+        }
+    }
+    set seen {}
+    while {[llength $todo]} {
+        set net [lindex $todo end]
+        set todo [lrange $todo 0 end-1]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {^(load_slew|spine_rep)[0-9]+$} [$inst getName]]} {
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next ne "NULL" && [$next getSigType] eq "SIGNAL" && ![llength [$next getBTerms]]} {
+                    lappend todo $next
+                }
+            }
+        }
+    }
+    return [dict keys $seen]
+}
+
+# Give the spine trees the spine's layers, for the estimates, the repairs and
+# the routers
+proc spine_layers {layers} {
+    set nets [spine_tree_nets]
+    set_net_routing -layers $layers [get_nets $nets]
+    puts "spine: [llength $nets] spine nets on $layers"
+}
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Plan the repeaters of each net that a top cell drives into the slices: one
+# buffer at each slice column that the net reaches, placed on the driver's
+# track of the spine, chained outwards from the driver on each side. A column
+# within `near` um of the driver takes no buffer. A buffer that drives another
+# one starts as `chain_cell`, the last of a chain as `end_cell`.
+proc plan_spine_repeaters {chain_cell end_cell near} {
+    set block [ord::get_db_block]
+    set work {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver ""
+        set columns {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[$inst getMaster] isBlock] && ![string match -nocase clk* [[$iterm getMTerm] getName]]} {
+                dict lappend columns [lindex [$inst getLocation] 0] $iterm
+            }
+        }
+        if {$driver eq "" || ![dict size $columns] || [[[$driver getInst] getMaster] isBlock]} {
+            continue
+        }
+        lappend work [list $driver $columns]
+    }
+    set planned 0
+    foreach item $work {
+        lassign $item driver columns
+        lassign [iterm_centre $driver] driver_x driver_y
+        set sides {west {} east {}}
+        dict for {column iterms} $columns {
+            set sum 0.0
+            foreach iterm $iterms {
+                set sum [expr {$sum + [lindex [iterm_centre $iterm] 0]}]
+            }
+            set x [expr {$sum / [llength $iterms]}]
+            dict lappend sides [expr {$x < $driver_x ? "west" : "east"}] [list [expr {abs($x - $driver_x)}] $x $iterms]
+        }
+        dict for {side entries} $sides {
+            set next ""
+            foreach entry [lsort -real -decreasing -index 0 $entries] {
+                lassign $entry distance x iterms
+                set loads {}
+                foreach iterm $iterms {
+                    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                }
+                if {$next ne ""} {
+                    lappend loads $next
+                }
+                if {$distance < $near} {
+                    continue
+                }
+                set cell [expr {$next eq "" ? $end_cell : $chain_cell}]
+                set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
+                    -location [list $x $driver_y] -buffer_name spine_rep -net_name spine]
+                set next "[get_full_name $buffer]/A"
+                incr planned
+            }
+        }
+    }
+    puts "spine: $planned repeaters planned on [llength $work] nets that the top drives into the slices"
+}
+
+# Size the planned repeaters up the ladder until every pin that they drive
+# meets its slew limit on the estimated wires, and the slew target of the
+# spine where that is tighter. The target leaves room for the coupling of the
+# routed buses, which the estimate does not see.
+proc size_spine_repeaters {ladder rounds target} {
+    set_max_transition $target [current_design]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        utl::redirectStringBegin
+        report_check_types -max_slew -violators
+        set text [utl::redirectStringEnd]
+        set grow {}
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] \
+                    -filter "direction == output"] {
+                set name [get_full_name $driver]
+                set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+                if {[string match spine_rep* $inst]} {
+                    dict set grow $inst 1
+                }
+            }
+        }
+        set grown 0
+        foreach inst [dict keys $grow] {
+            set at [lsearch $ladder [get_property [get_cells $inst] ref_name]]
+            if {$at >= 0 && $at < [llength $ladder] - 1} {
+                replace_cell [get_cells $inst] [lindex $ladder [expr {$at + 1}]]
+                incr grown
+            }
+        }
+        puts "spine: sizing round $round, $grown repeaters one size up"
+        if {!$grown} {
+            set_max_transition 1e6 [current_design]
+            return
+        }
+    }
+    error "spine: planned repeaters still break slew limits after $rounds rounds"
+}
+
+# The planned repeaters, by name
+proc spine_repeaters {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spine_rep* [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+# Hold the spine trees and the planned repeaters as they stand, or let go
+proc hold_spine {hold} {
+    set nets [get_nets [spine_tree_nets]]
+    set cells [get_cells [spine_repeaters]]
+    if {$hold} {
+        set_dont_touch $nets
+        set_dont_touch $cells
+    } else {
+        unset_dont_touch $nets
+        unset_dont_touch $cells
+    }
+    puts "spine: [llength $nets] spine nets and [llength $cells] planned repeaters [expr {$hold ? "held" : "let go"}]"
+}
+
+# Hold the planned repeaters and the nets that they drive, so that
+# repair_design buffers only the nets ahead of them
+proc hold_planned_repeaters {} {
+    set names [spine_repeaters]
+    set nets {}
+    foreach name $names {
+        lappend nets [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]
+    }
+    set_dont_touch [get_cells $names]
+    set_dont_touch [get_nets [lmap net $nets {$net getName}]]
+    puts "spine: [llength $names] planned repeaters and the nets that they drive held"
+}
