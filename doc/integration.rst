@@ -472,12 +472,14 @@ block's 5% derate, which your timing applies. The read-back on the layouts of
 timing and clock-to-output arcs within 1.1 ps.
 
 The kit has one set of extraction rules, so each level has one SPEF, and it
-serves every corner. The top's SDC files are written from the routed layout
-with the port reference registers named, so they need no helper to find
-them. They name one register per clock for every corner (nearest the mean at
-both), while the table of references above lists the register that each
-sign-off run found at one corner. The slice's SDC files are the source
-constraints, which find their reference with the sign-off command's helper.
+serves every corner. The SDC files of the slice and of the top are written
+from the routed layout with the port reference registers named, so they need
+no helper to find them. They name one register per clock for every corner
+(nearest the mean at both), while the table of references above lists the
+register that each sign-off run found at one corner. The slice's name
+``pipeline.s4_line[21]$_DFFE_PP_/CLK`` for ``clk_core``; read back on the
+slice's routed layout and SPEF, they give the same worst setup and hold
+slacks as the source constraints in both modes (release 1.1).
 
 Slacks through the SRAMs rest on their typical-only timing models and are
 estimates.

@@ -716,9 +716,15 @@ every pair of registers, whether or not a path joins them, and the slices'
 registers, which the top's tree reaches through the slices' own trees, set most
 of it. On the layouts of ef06cc1 the top's ``clk_core`` skew is 55.2 ps at the
 slow corner (arrivals from 574.0 to 629.1 ps) in both revisions, 0.4 ps inside
-the target. Any rebuild of the base that changes the top's tree, the slice's
-tree or the slice's timing views must check this margin again
-(``make check-targets``).
+the target. Release 1.1 keeps that tree, so its margin is the same. The aim of
+at least 5% of the bound in hand (52.8 ps) at both corners is not yet met by
+design: the tree is balanced against the slices' insertion delay from their
+timing views, with a ``-max_skew`` of 30 ps for the top's own sinks, and most
+of the spread comes from where the slices' inner registers fall against the
+top's. The routed trial of the spine repeater plan measured 50.7 ps at the
+slow corner and 41.6 ps at the fast one, from its placement alone. Any
+rebuild of the base that changes the top's tree, the slice's tree or the
+slice's timing views must check this margin again (``make check-targets``).
 
 The clocks meet in the bridge's two asynchronous FIFOs (Gray pointers through
 two-stage synchronizers behind a wrapper), in the synchronized core reset that
@@ -995,12 +1001,20 @@ about 200 um on M4 (76 ps at the slow corner, 77 ps at 150 um and 81 ps at
 from the stage delays of the record *Cell growth of the routed top*. The spine
 therefore takes one repeater per slice column: the columns stand 199.69 +
 11.99 = 211.68 um apart, the spacing of least delay on M4 to within 1 ps per
-100 um. The layout holds to it in four steps:
+100 um, and ``repair_design`` should cut no unbuffered wire longer than
+200 um, the spacing of least delay. The base layout of release 1.1 is still
+release 1.0's, whose repairs left a repeater about every 70 um. The spine
+repeater plan below, which the flow runs with ``SPINE_PLAN=1``, holds to the
+spacing; routed, it took the top from 67,697 to 60,931 cells, but the
+revision by ECO could not be routed on it (*Spine repeater recovery, release
+1.1*), so it is not yet the base. Its four steps:
 
-#. The spine buses are estimated and routed on M4 to M7, the layers of the
-   spine's height above and the vertical layers that join them to the slices'
-   M5 pins, not on the placement estimate of 32.3 ohm/um, which counts M2 and
-   M3 in.
+#. The spine buses are estimated and globally routed on M4 to M7, the layers
+   that size the spine's height above and the vertical layers that join them
+   to the slices' M5 pins, not on the placement estimate of 32.3 ohm/um, which
+   counts M2 and M3 in. The detailed router follows the global routes; kept
+   as a rule of the nets there, the layers sent its pin access to the slices
+   into a search four times as long.
 #. Timing-driven placement keeps none of its own repairs. Its early pass of
    ``repair_design`` ran on cells still spreading and left short chains of small
    inverters on the buses, about one per 70 um.
@@ -1011,8 +1025,8 @@ therefore takes one repeater per slice column: the columns stand 199.69 +
    ``BUFx6f``, the last of a chain as ``BUFx4``, and each grows one size at a
    time, up to ``BUFx16f``, until the pins that it drives keep 190 ps of slew
    on the estimate, which leaves room under the slices' input limits of 232 to
-   246 ps for the coupling of the routed buses. ``repair_design`` then cuts no
-   unbuffered wire longer than 200 um, the spacing of least delay.
+   246 ps for the coupling of the routed buses. ``repair_design`` then runs
+   with the wire limit of 200 um.
 #. Setup repair, at placement, after the clock tree and on the global routes,
    sizes cells on the spine paths but does not buffer the spine trees again.
    Left free, its first pass buffered every tree anew as a whole with small

@@ -297,3 +297,52 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - not routed
      - 59,672 to 61,451 placed cells, 1.0: 59,869
      - top_cells_recovery.rst
+   * - spine repeater plan, placement trials
+     - ``anchoveta_dir``
+     - after ``e00f4f2``, trial scripts on release 1.0's grid database
+     - global placement and scan stitch: spine layers, held spine trees,
+       planned repeaters, barred small repeaters, ``-few_cells``
+     - +65.8 (planned repeaters, estimated wires)
+     - 0
+     - -6.3 (ideal clocks)
+     - not read
+     - not routed
+     - 47,511 to 61,028 placed cells, 1.0: 59,869
+     - spine_recovery.rst
+   * - spine repeater plan, build d
+     - ``anchoveta_dir``
+     - ``b08adca`` with ``SPINE_PLAN=1``
+     - routed and finished; the revision by the unchanged ECO stopped with
+       20 routing violations; no sign-off run
+     - +63.9 (flow's report)
+     - 0
+     - +10.1 (flow's report)
+     - 0 after global routing
+     - 0 in the base, 20 in the ECO
+     - 60,931 cells, 10,199.5 um2
+     - spine_recovery.rst
+   * - spine repeater plan, build d, flat timing
+     - ``anchoveta_dir``
+     - ``b08adca`` with ``SPINE_PLAN=1``
+     - own flat timing, ``func``, both corners
+     - +33.3
+     - 0
+     - +6.5 (+5.6 slow)
+     -
+     -
+     - ``clk_core`` skew 50.7 ps slow, 41.6 ps fast
+     - spine_recovery.rst
+   * - release 1.1
+     - all three
+     - ``b08adca``
+     - ``make release`` on a clean clone (layouts from a first ``make
+       signoff`` call in the same build); ``dir_slice`` SIGNOFF PASS,
+       ``anchoveta_dir`` SIGNOFF FAIL on the two goals alone (pending),
+       the revision's run still running at this record
+     - +49.9 slice, +71.7 top
+     - 0
+     - +8.9 slice, +6.6 top
+     - 0
+     - 0 (router)
+     - 67,697 cells, 10,345 um2 (as release 1.0)
+     - release_1_1.rst

@@ -16,7 +16,9 @@ tree and the RTL frozen.
 
 <img src="runs/anchoveta_dir_final.png" alt="Routed top level" width="450">
 
-## Release 1.0
+## Releases
+
+### Release 1.0
 
 Release 1.0 is commit 8e25a29. To rebuild it, check that commit out into a
 clean clone with an empty `build/` and run `make release`, which is
@@ -27,16 +29,28 @@ ended SIGNOFF PASS with nothing open. `make checks` and `make checks-eco`
 passed on the same build. [runs/release.rst](runs/release.rst) holds the
 report lines of each level.
 
-Release 1.1, which recovers the top's spine repeaters and restores the
-`clk_core` skew margin, is not made yet. Its two new goals on the top
-(`placed_cells` at most 56,000 and `cell_area_um2` at most 9,600 um2) are not
-met by the 1.0 layout and stand in signoff/pending, so the figures below are
-still those of release 1.0. See *Status*.
+### Release 1.1
+
+Release 1.1 is commit b08adca. On a clean clone of that commit with an empty
+`build/`, one `make signoff` call built all three layouts and a second call,
+`make release`, ran the sign-off command on them with the release bars
+([runs/release_1_1.rst](runs/release_1_1.rst)). `dir_slice` ended SIGNOFF PASS with the release bars, and `anchoveta_dir` SIGNOFF FAIL on its two new goals alone, which are open in signoff/pending. The revision's run and the own checks were still running when this was written (see *Status*).
+
+Release 1.1 was to recover the top's spine repeaters and restore the
+`clk_core` skew margin. Its base layouts are release 1.0's, byte for byte:
+the spine repeater plan, which routed the top in 60,931 cells, left the
+unchanged ECO 20 routing violations, so it stays a trial behind `SPINE_PLAN=1`
+([runs/spine_recovery.rst](runs/spine_recovery.rst)). The top's two new goals
+(`placed_cells` at most 56,000 and `cell_area_um2` at most 9,600 um2) are
+therefore not met and stand in signoff/pending. What release 1.1 adds is the
+slice's constraints handed off standalone, with their port reference
+register named. See *Status*.
 
 ## Targets and results
 
-Every figure below comes from the release run (layouts of 0259dd8, identical
-byte for byte to those of ef06cc1) unless the last column names another.
+Every figure below comes from the release 1.1 run (commit b08adca, whose
+layouts are byte for byte those of release 1.0 and of ef06cc1; its GDS files
+differ only in their dates) unless the last column names another.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -62,13 +76,17 @@ byte for byte to those of ef06cc1) unless the last column names another.
 | late change: clock tree, logic, ports, outline | unchanged | unchanged (frozen, 4 of 4 items) | release |
 | DRC and LVS | no class beyond a stock block's | pass at every level (DRC on sampled windows: 88 of 440 in the slice, 1,056 of 5,278 at the top) | release |
 | hand-off views | both revisions | built, and read back: abstracts against the floorplans, 16 port arcs per corner within 1.1 ps | `make handoff`, `make check-handoff` |
-| sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS with the release bars at all three | release |
+| top cells and area (goals of release 1.1) | at most 56,000 placed cells and 9,600 um2 | 67,697 cells and 10,345 um2 (revision 68,443 and 10,400 um2): not met, pending | release (goals) |
+| sign-off verdict | SIGNOFF PASS at every level | `dir_slice` SIGNOFF PASS with the release bars; `anchoveta_dir` FAIL on the two goals alone (pending); the revision's run was still running | release |
 
 ## Status
 
-Closed: every level and the revision by ECO pass sign-off with the release
-bars from a clean checkout, every own check passes, and every own check fails
-on its bad input (`make check-cases`, ten cases). The hand-off views of both
+Release 1.0 closed with every level and the revision by ECO passing sign-off
+with the release bars from a clean checkout. In release 1.1 the slice still
+passes; the top and the revision fail the release bars only on the two new
+goals, which are open (signoff/pending), and every other check of theirs
+passes. `make checks` and `make checks-eco` passed scan, reset and flat timing on the release build before the sign-off runs; their targets check needs the sign-off reports and runs after them. Every own check fails on its bad input
+(`make check-cases`, ten cases, release 1.0). The hand-off views of both
 revisions are built and read back.
 
 After the release, three directed cases were added for survivors of the
@@ -78,18 +96,26 @@ With them the bench, coverage and mutants checks pass on both levels
 to four, each argued equivalent in [doc/verification.rst](doc/verification.rst).
 They change the testbench only, so the release runs stand for the design.
 
-Open for release 1.1:
+Release 1.1, item by item:
 
-- The top's two new goals, at most 56,000 placed cells and 9,600 um2 of cell
-  area, are not met (release 1.0: 67,697 cells and 10,345 um2, revision 68,443
-  and 10,400 um2) and stand in signoff/pending. The repeater fix proposed in
-  [runs/top_cells.rst](runs/top_cells.rst) was tried at placement in six
-  variants and left the count within 3% of 1.0's, because the repairs after
-  placement put the spine repeaters back
-  ([runs/top_cells_recovery.rst](runs/top_cells_recovery.rst)). The base flow
-  is unchanged, so a build of this commit gives the layouts of release 1.0.
-- The `clk_core` skew margin, the revision by ECO on a new base, the slice's
-  standalone hand-off constraints and the 1.1 release run are not started.
+- Spine repeaters: not in the base. The record's fix, extended with the
+  spine's layers, held spine trees and one planned repeater per slice column,
+  routed the top in 60,931 cells and 10,199.5 um2 with setup +63.9 ps, but the
+  unchanged ECO left 20 routing violations where the new placement crowds the
+  middle of the spine. It stays behind `SPINE_PLAN=1`, and both goals stay in
+  signoff/pending with release 1.0's figures
+  ([runs/spine_recovery.rst](runs/spine_recovery.rst)).
+- Off-spine buffers, hold buffers and resized cells: read, each traced to the
+  step that makes it; none was found to be excess that could be cut at its
+  cause, and the hold buffers were not counted path by path.
+- `clk_core` skew margin: open. The tree is release 1.0's (55.2 ps against
+  55.6 ps, aim 52.8 ps).
+- The revision by ECO: release 1.0's, made by the unchanged script on the
+  unchanged base.
+- Timing: the same layouts as release 1.0, so no level lost.
+- Hand-off: the slice's constraints now go out standalone, with the port
+  reference register written out, and read back to the same worst slacks.
+- This README names release 1.0's commit and how to rebuild it.
 
 Open, and watched:
 
@@ -99,9 +125,9 @@ Open, and watched:
 - DRC is sampled at each level. Further draws of the slice (three), the top
   (one) and the revision (one, on the release build) were clean.
 - Layout doubles the top's cell count, mostly with repeaters that timing-driven
-  global placement leaves on the spine buses. A fix for a later base is
-  proposed in [runs/top_cells.rst](runs/top_cells.rst), and the released
-  layouts do not take it.
+  global placement leaves on the spine buses
+  ([runs/top_cells.rst](runs/top_cells.rst)). The spine repeater plan cuts
+  that by 10% but needs a placement that leaves the ECO room.
 - Paths through the SRAMs rest on their typical-only timing views and are
   estimates, and so are the SRAMs' power and IR figures.
 
@@ -136,9 +162,10 @@ check.
 | `make place-dir_slice`, `make place-anchoveta_dir` | synthesis through placement and scan stitching |
 | `make signoff-layout` | both levels to routed databases, GDS, DEF, netlists, SPEF and the slice's LEF and Liberty views, the late change by ECO, and the timing models of both revisions of the top |
 | `make eco` | the late change alone, on the routed top |
+| `SPINE_PLAN=1 make signoff-layout` | in a clean `build/`: the top with the spine repeater plan, a trial outside the base; its ECO does not route yet |
 | `make signoff` | everything above from a clean checkout, then the sign-off command on the slice and both revisions of the top (one at a time, 12 jobs each), and the project's own checks |
 | `make release` | `make signoff` with the sign-off command's release bars |
-| `make handoff` | the hand-off views of the slice and both revisions of the top, in `build/handoff`: GDS, DEF, netlists, SPEF, LEF abstracts, Liberty views and models, SDC by mode and the ECO files |
+| `make handoff` | the hand-off views of the slice and both revisions of the top, in `build/handoff`: GDS, DEF, netlists, SPEF, LEF abstracts, Liberty views and models, SDC by mode with the port reference registers written out, and the ECO files |
 | `make check-handoff` | the top's abstracts and timing models read back against the floorplans and the routed timing |
 | `make checks`, `make checks-eco` | the own checks on the base top and on the revision: scan shift, four-state reset, flat timing and the targets that the sign-off command does not measure |
 | `make check-cases` | each own check on its bad input, where it must fail |
