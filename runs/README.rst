@@ -338,7 +338,8 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - ``make release`` on a clean clone (layouts from a first ``make
        signoff`` call in the same build); ``dir_slice`` SIGNOFF PASS,
        ``anchoveta_dir`` SIGNOFF FAIL on the two goals alone (pending),
-       the revision's run still running at this record
+       ``anchoveta_dir_eco`` SIGNOFF FAIL on the two goals alone (pending);
+       ``make checks`` and ``make checks-eco`` pass
      - +49.9 slice, +71.7 top
      - 0
      - +8.9 slice, +6.6 top

@@ -34,7 +34,7 @@ report lines of each level.
 Release 1.1 is commit b08adca. On a clean clone of that commit with an empty
 `build/`, one `make signoff` call built all three layouts and a second call,
 `make release`, ran the sign-off command on them with the release bars
-([runs/release_1_1.rst](runs/release_1_1.rst)). `dir_slice` ended SIGNOFF PASS with the release bars, and `anchoveta_dir` SIGNOFF FAIL on its two new goals alone, which are open in signoff/pending. The revision's run and the own checks were still running when this was written (see *Status*).
+([runs/release_1_1.rst](runs/release_1_1.rst)). `dir_slice` ended SIGNOFF PASS with the release bars; `anchoveta_dir` and `anchoveta_dir_eco` ended SIGNOFF FAIL on their two new goals alone, which are open in signoff/pending, with every other check passing. `make checks` and `make checks-eco` passed on the same build.
 
 Release 1.1 was to recover the top's spine repeaters and restore the
 `clk_core` skew margin. Its base layouts are release 1.0's, byte for byte:
@@ -77,7 +77,7 @@ differ only in their dates) unless the last column names another.
 | DRC and LVS | no class beyond a stock block's | pass at every level (DRC on sampled windows: 88 of 440 in the slice, 1,056 of 5,278 at the top) | release |
 | hand-off views | both revisions | built, and read back: abstracts against the floorplans, 16 port arcs per corner within 1.1 ps | `make handoff`, `make check-handoff` |
 | top cells and area (goals of release 1.1) | at most 56,000 placed cells and 9,600 um2 | 67,697 cells and 10,345 um2 (revision 68,443 and 10,400 um2): not met, pending | release (goals) |
-| sign-off verdict | SIGNOFF PASS at every level | `dir_slice` SIGNOFF PASS with the release bars; `anchoveta_dir` FAIL on the two goals alone (pending); the revision's run was still running | release |
+| sign-off verdict | SIGNOFF PASS at every level | `dir_slice` SIGNOFF PASS with the release bars; `anchoveta_dir` and `anchoveta_dir_eco` FAIL on the two new goals alone (pending) | release |
 
 ## Status
 
@@ -85,7 +85,7 @@ Release 1.0 closed with every level and the revision by ECO passing sign-off
 with the release bars from a clean checkout. In release 1.1 the slice still
 passes; the top and the revision fail the release bars only on the two new
 goals, which are open (signoff/pending), and every other check of theirs
-passes. `make checks` and `make checks-eco` passed scan, reset and flat timing on the release build before the sign-off runs; their targets check needs the sign-off reports and runs after them. Every own check fails on its bad input
+passes. `make checks` and `make checks-eco` passed on the release build. Every own check fails on its bad input
 (`make check-cases`, ten cases, release 1.0). The hand-off views of both
 revisions are built and read back.
 
