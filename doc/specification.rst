@@ -820,6 +820,16 @@ input inverted. Each slice has two chains (``scan_in[1:0]``,
 ``scan_out[1:0]``, ``scan_en``) declared in its RTL. The flops are swapped in
 after the floorplan and stitched by location after the first global placement.
 
+At the top, each chain is ordered again once the clock tree stands. It keeps
+its flops and its first flop, and takes the flops of one leaf of the tree in a
+row, and the leaves under one buffer in a row, in the order in which the chain
+first reached them. A shift step between flops on two leaves sees the derated
+clock path below their common buffer: in release 1.0, a third of such steps
+missed hold at the fast corner without a hold buffer, and 3,890 of the top's
+4,763 hold buffers stood at scan inputs. Ordered by leaf, the chains cross
+between leaves about 1,400 times, against about 11,000 before, and the
+routed top holds 470 hold buffers in all.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -999,15 +1009,10 @@ A ``BUFx4`` stage on the spine costs least per 100 um of wire at a spacing of
 about 200 um on M4 (76 ps at the slow corner, 77 ps at 150 um and 81 ps at
 300 um) and within 1 ps of the least on M6 (63 ps at 200 um, 62 ps at 300 um),
 from the stage delays of the record *Cell growth of the routed top*. The spine
-therefore takes one repeater per slice column: the columns stand 199.69 +
-11.99 = 211.68 um apart, the spacing of least delay on M4 to within 1 ps per
-100 um, and ``repair_design`` should cut no unbuffered wire longer than
-200 um, the spacing of least delay. The base layout of release 1.1 is still
-release 1.0's, whose repairs left a repeater about every 70 um. The spine
-repeater plan below, which the flow runs with ``SPINE_PLAN=1``, holds to the
-spacing; routed, it took the top from 67,697 to 60,931 cells, but the
-revision by ECO could not be routed on it (*Spine repeater recovery, release
-1.1*), so it is not yet the base. Its four steps:
+therefore takes its repeaters one slice column apart: the columns stand 199.69
++ 11.99 = 211.68 um apart, the spacing of least delay on M4 to within 1 ps per
+100 um, and ``repair_design`` cuts no unbuffered wire longer than 200 um, the
+spacing of least delay. The top is built in five steps:
 
 #. The spine buses are estimated and globally routed on M4 to M7, the layers
    that size the spine's height above and the vertical layers that join them
@@ -1017,14 +1022,28 @@ revision by ECO could not be routed on it (*Spine repeater recovery, release
    into a search four times as long.
 #. Timing-driven placement keeps none of its own repairs. Its early pass of
    ``repair_design`` ran on cells still spreading and left short chains of small
-   inverters on the buses, about one per 70 um.
-#. Each net that a top cell drives into the slices gets one buffer at each
-   slice column that it reaches, on the driver's track of the spine, chained
-   outwards from the driver on each side, with no buffer at a column within
-   60 um of the driver. A buffer that drives the next one starts as
-   ``BUFx6f``, the last of a chain as ``BUFx4``, and each grows one size at a
-   time, up to ``BUFx16f``, until the pins that it drives keep 190 ps of slew
-   on the estimate, which leaves room under the slices' input limits of 232 to
+   inverters on the buses, about one per 70 um. The placer then places only
+   the synthesized netlist (7,480 um\ :sup:`2` with the scan flops), and the
+   repeaters, repairs and trees add about 2,200 um\ :sup:`2` after it. At the
+   target density of 0.35 that release 1.0 used, they were legalized into the
+   placer's clusters: the 16 x 16 um window below the south-east corner of
+   slice 1, where the core links come down off the slice, held 39% of its area
+   in cells against 26% in release 1.0, and the revision by ECO could not be
+   routed there. A target of 0.24 leaves that window at 24% and the global
+   routes with 191 congested edges, against 506 in release 1.0 (0.28 left 34%
+   and 1,026).
+#. Each net that a top cell drives into the slices gets, at each slice column
+   that it reaches, a tap buffer for the column's pins and, towards a further
+   column, a chain buffer beside it, so that no stage drives both a column's
+   branches and the wire to the next column. A column within 60 um of the
+   driver gets none. The buffers stand in a band 60 um high along the middle
+   of the spine, each net on its own track in the order of the drivers; on
+   the drivers' own rows beside the slices' pins the global routes of the
+   chain wires ran up to 1.8 times their length around the crowded pin rows,
+   and their slew at the next buffer reached 740 ps. Chain buffers start as
+   ``BUFx6f`` and taps as ``BUFx4``, and each grows one size at a time, up to
+   ``BUFx16f``, until the pins that it drives keep 190 ps of slew on the
+   estimate, which leaves room under the slices' input limits of 232 to
    246 ps for the coupling of the routed buses. ``repair_design`` then runs
    with the wire limit of 200 um.
 #. Setup repair, at placement, after the clock tree and on the global routes,
@@ -1032,6 +1051,18 @@ revision by ECO could not be routed on it (*Spine repeater recovery, release
    Left free, its first pass buffered every tree anew as a whole with small
    inverters, and took three times the repeaters. ``repair_design`` and hold
    repair stay free on the spine after placement.
+#. On the global routes, hold is repaired ahead of setup. Setup repair takes
+   all its changes back when a hold miss that it cannot mend remains, and at
+   a target density of 0.28 it did so, on shift paths in the memory bridge
+   up to 30 ps short of hold.
+
+With these steps the routed top holds 53,317 cells and 9,637 um\ :sup:`2`
+(release 1.0: 67,697 and 10,345.1). Its 9,826 spine repeaters stand about
+140 um of wire apart, not 200 um: ``repair_design`` buffers the driver's own
+net up to the first chain buffers on each side, and on the global routes it
+sizes about 1,100 chain buffers down and buffers their wires once more,
+which it takes to be too close to the slew limit for the wires to come
+(*Spine repeater recovery, release 1.1*).
 
 Port and boundary timing
 ------------------------

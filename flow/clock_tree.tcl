@@ -62,6 +62,14 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}$::env(TREE_OPTIONS)
 
+# Reorder the chains by leaf of the tree
+if {[info exists scan_by_leaf] && $scan_by_leaf} {
+    source flow/scan_reorder.tcl
+    foreach {chain clock} $scan_chains {
+        reorder_chain $chain
+    }
+}
+
 # Time the ports against the built tree
 set ::clock_tree_built 1
 source flow/constraints.tcl

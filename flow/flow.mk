@@ -72,9 +72,12 @@ stage_run = @start=$$(date +%s); \
 	|| { tail -40 $(call stage_log,$(1),$(2),$(3)); exit 1; }; \
 	$(if $(4),grep -h -E '^[a-z_]+(\.[a-z]+)?: ' $(call stage_log,$(1),$(2),$(3)) | sed 's/^/$(4) $(1): /';) \
 	echo "$(or $(4),place) $(1): $(2)$(if $(filter shift,$(3)), (shift)) in $$(($$(date +%s) - start)) s"
-stage_inputs = flow/settings/$(1).tcl flow/lef.tcl flow/liberty.tcl flow/constraints.tcl flow/spine.tcl \
+stage_inputs = flow/settings/$(1).tcl flow/lef.tcl flow/liberty.tcl flow/constraints.tcl \
 	constraints/$(1)_func.sdc \
-	$($(1)_views)
+	$($(1)_scripts) $($(1)_views)
+
+# The top's own procedures for the spine and the scan chains
+anchoveta_dir_scripts := flow/spine.tcl flow/scan_reorder.tcl
 
 # The top reads the slice as a block, by its abstract and its timing view
 anchoveta_dir_views := build/dir_slice/dir_slice.lef build/dir_slice/dir_slice_placed_slow.lib
@@ -162,7 +165,7 @@ place-dir_slice: build/dir_slice/dir_slice.lef $(patsubst %,build/dir_slice/dir_
 # The top reads the routed slice's timing views from here on, so that its tree
 # is balanced against the slice's own insertion delay.
 route_inputs = flow/settings/$(1).tcl flow/lef.tcl flow/corners.tcl flow/constraints.tcl flow/figures.tcl \
-	constraints/$(1)_func.sdc $($(1)_route_views)
+	constraints/$(1)_func.sdc $($(1)_scripts) $($(1)_route_views)
 anchoveta_dir_route_views := build/dir_slice/dir_slice.lef build/dir_slice/dir_slice_slow.lib \
 	build/dir_slice/dir_slice_fast.lib
 

@@ -24,6 +24,10 @@ global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "global_route: routed, setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [format %.1f [worst_slack -min]] ps"
 repair_design
+if {[info exists hold_before_setup] && $hold_before_setup} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_OPTIONS)
+}
 if {[info exists spine_layers]} {
     hold_spine 1
 }

@@ -195,7 +195,7 @@ global_connect
 if {[info exists spine_layers]} {
     source flow/spine.tcl
     spine_layers $spine_layers
-    plan_spine_repeaters $spine_chain_repeater $spine_end_repeater $spine_near
+    plan_spine_repeaters $spine_chain_repeater $spine_tap_repeater $spine_near $spine_band
     size_spine_repeaters $spine_repeater_ladder 8 $spine_slew_target
     hold_planned_repeaters
 }

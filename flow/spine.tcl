@@ -1,10 +1,8 @@
-# Spine buses of the top: their routing layers, their planned repeaters, and
-# the hold that keeps the later repairs from buffering them again
+# Spine buses of the top
 #
-# The specification (Floorplan, "Spine and die") gives the spine's buses M4 and
-# M6, and spaces their repeaters at one slice column. A spine net is a signal
-# net that reaches an input or output of a slice other than its clock, followed
-# through the repeaters that repair_design and the plan below put on it.
+# A spine net is a signal net that reaches an input or output of a slice other
+# than its clock, followed through the repeaters that repair_design and the
+# plan below put on it.
 
 # Nets of the spine trees, by name
 proc spine_tree_nets {} {
@@ -62,12 +60,12 @@ proc iterm_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Plan the repeaters of each net that a top cell drives into the slices: one
-# buffer at each slice column that the net reaches, placed on the driver's
-# track of the spine, chained outwards from the driver on each side. A column
-# within `near` um of the driver takes no buffer. A buffer that drives another
-# one starts as `chain_cell`, the last of a chain as `end_cell`.
-proc plan_spine_repeaters {chain_cell end_cell near} {
+# Plan the repeaters of each net that a top cell drives into the slices
+# Each slice column that the net reaches gets a tap buffer for its pins and,
+# towards a further column, a chain buffer beside it, so that no stage drives
+# both a column's branches and the wire to the next column. A column within
+# `near` um of the driver gets none.
+proc plan_spine_repeaters {chain_cell tap_cell near band} {
     set block [ord::get_db_block]
     set work {}
     foreach net [$block getNets] {
@@ -89,10 +87,30 @@ proc plan_spine_repeaters {chain_cell end_cell near} {
         }
         lappend work [list $driver $columns]
     }
-    set planned 0
-    foreach item $work {
+    # Spread the repeaters over a band along the middle of the spine, in the
+    # order of their drivers. On the drivers' own rows, next to the slices'
+    # pins, the global routes of the chains took detours of up to 1.8 times.
+    set dbu [$block getDbUnitsPerMicron]
+    set bottoms {}
+    set tops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend bottoms [[$inst getBBox] yMin]
+            lappend tops [[$inst getBBox] yMax]
+        }
+    }
+    set middle [expr {([tcl::mathfunc::max {*}$bottoms] + [tcl::mathfunc::min {*}$tops]) / 2.0 / $dbu}]
+    set ranked [lsort -real -index 1 [lmap item $work {list $item [lindex [iterm_centre [lindex $item 0]] 1]}]]
+    set count [llength $ranked]
+    set taps 0
+    set chains 0
+    set rank 0
+    foreach entry $ranked {
+        set item [lindex $entry 0]
         lassign $item driver columns
-        lassign [iterm_centre $driver] driver_x driver_y
+        lassign [iterm_centre $driver] driver_x
+        set track_y [expr {$middle - $band / 2.0 + $band * $rank / max(1, $count - 1)}]
+        incr rank
         set sides {west {} east {}}
         dict for {column iterms} $columns {
             set sum 0.0
@@ -106,25 +124,25 @@ proc plan_spine_repeaters {chain_cell end_cell near} {
             set next ""
             foreach entry [lsort -real -decreasing -index 0 $entries] {
                 lassign $entry distance x iterms
-                set loads {}
-                foreach iterm $iterms {
-                    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-                }
-                if {$next ne ""} {
-                    lappend loads $next
-                }
+                set loads [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
                 if {$distance < $near} {
                     continue
                 }
-                set cell [expr {$next eq "" ? $end_cell : $chain_cell}]
-                set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
-                    -location [list $x $driver_y] -buffer_name spine_rep -net_name spine]
-                set next "[get_full_name $buffer]/A"
-                incr planned
+                set tap [insert_buffer -buffer_cell $tap_cell -load_pins [get_pins $loads] \
+                    -location [list $x $track_y] -buffer_name spine_rep -net_name spine]
+                incr taps
+                set input "[get_full_name $tap]/A"
+                if {$next ne ""} {
+                    set chain [insert_buffer -buffer_cell $chain_cell -load_pins [get_pins [list $input $next]] \
+                        -location [list $x $track_y] -buffer_name spine_rep -net_name spine]
+                    incr chains
+                    set input "[get_full_name $chain]/A"
+                }
+                set next $input
             }
         }
     }
-    puts "spine: $planned repeaters planned on [llength $work] nets that the top drives into the slices"
+    puts "spine: $taps tap and $chains chain repeaters planned on [llength $work] nets that the top drives into the slices"
 }
 
 # Size the planned repeaters up the ladder until every pin that they drive

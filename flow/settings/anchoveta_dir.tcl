@@ -52,17 +52,33 @@ set scan_band 5.0
 set synchronizers {*u_read_gray *u_write_gray *u_core_running *u_core_reset *u_mem_reset *u_bridge_reset *u_draining}
 
 # Placement
-# The spine repeater plan (flow/settings/anchoveta_dir_spine.tcl) is not part
-# of the base: routed, it cut the top to 60,931 cells, but the unchanged ECO
-# then left 20 routing violations in the crowded middle of the spine
-# (runs/spine_recovery.rst). SPINE_PLAN=1 in a clean build folder takes it in.
-if {[info exists ::env(SPINE_PLAN)] && $::env(SPINE_PLAN)} {
-    source flow/settings/anchoveta_dir_spine.tcl
-}
+# The placer keeps none of its own repairs, so it places the synthesized
+# netlist alone, and the spine's planned repeaters, the repairs and the trees
+# add about a third to its area afterwards. The target density is cut from
+# 0.35 by that share, so that the middle of the spine keeps the room around
+# its cells that the layout of release 1.0 had.
+set keep_placement_repairs 0
+set place_density 0.24
+
+# Spine repeaters
+# The spine's buses are estimated and routed on M4 to M7. Each net that the top
+# drives into the slices gets a tap buffer at each slice column and a chain
+# buffer beside it towards the next column, over a band of 60 um along the
+# middle of the spine, and repair_design cuts no wire longer than 200 um.
+set spine_layers M4-M7
+set spine_chain_repeater BUFx6f_ASAP7_75t_R
+set spine_tap_repeater BUFx4_ASAP7_75t_R
+set spine_repeater_ladder {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
+    BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set spine_near 60.0
+set spine_band 60.0
+set spine_slew_target 190
+set max_wire_length 200
+
+# Layers and setup margin
 set routing_layers M2-M7
 set clock_layers M4-M7
 set setup_margin 0
-set place_density 0.35
 set picture_resolution 0.3
 
 # Clock tree
@@ -81,6 +97,7 @@ set trunk_clock clk_mem
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_spacing 120
 set hold_margin 10
+set scan_by_leaf 1
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
@@ -92,6 +109,11 @@ set crossing_ports {core0_* core1_*}
 set crossing_slew 200
 set layer_adjustment 0.25
 set route_seed 1
+
+# Hold is repaired ahead of setup on the global routes. Setup repair takes all
+# its changes back when a hold miss that it cannot mend remains, and the tree
+# left shift paths in the memory bridge up to 30 ps short of hold.
+set hold_before_setup 1
 
 # Fill
 # The spine is sized by its wires, so over 90% of the top's rows are empty.
