@@ -140,24 +140,25 @@ proc reorder_chain {chain} {
         }
     }
 
-    # Find the load on the last flop's QN net that leads to scan_out
+    # Find the load that scan_out hangs on: the port's own buffer, or the port
+    # Repeaters between the last flop and that buffer can drive functional
+    # loads too, so only the buffer moves to the new last flop.
     set tail_port [$block findBTerm "scan_out\[$chain\]"]
     set tail_load $tail_port
-    set net [$tail_port getNet]
-    while {1} {
-        set driver [net_driver $net]
-        if {$driver eq "" || [string match *dbBTerm* $driver]} {
-            error "scan: scan_out\[$chain\] has no driver"
+    set driver [net_driver [$tail_port getNet]]
+    if {$driver eq "" || [string match *dbBTerm* $driver]} {
+        error "scan: scan_out\[$chain\] has no driver"
+    }
+    if {[$driver getInst] ne [lindex $order end]} {
+        set buffer [$driver getInst]
+        if {![regexp {^BUF} [[$buffer getMaster] getName]] || [llength [[$tail_port getNet] getITerms]] != 1} {
+            error "scan: scan_out\[$chain\] is driven by [$buffer getName], not by a buffer of its own"
         }
-        set instance [$driver getInst]
-        if {$instance eq [lindex $order end]} {
-            break
-        }
-        if {![regexp {^(BUF|INV|HB|CKINV)} [[$instance getMaster] getName]]} {
-            error "scan: scan_out\[$chain\] is driven by [$instance getName], not the last flop"
-        }
-        set tail_load [$instance findITerm A]
-        set net [$tail_load getNet]
+        set tail_load [$buffer findITerm A]
+    }
+    set source [scan_source [$tail_load getNet]]
+    if {$source eq "" || [string match *dbBTerm* $source] || [$source getInst] ne [lindex $order end]} {
+        error "scan: scan_out\[$chain\] does not follow the last flop of the chain"
     }
 
     # Sort by leaf, and the leaves by the buffer that drives them
