@@ -714,17 +714,23 @@ over the clock pins of every rising-edge register of the clock, the top level's
 own and all eight slices' inner registers alike, at each corner. It so bounds
 every pair of registers, whether or not a path joins them, and the slices'
 registers, which the top's tree reaches through the slices' own trees, set most
-of it. On the layouts of ef06cc1 the top's ``clk_core`` skew is 55.2 ps at the
-slow corner (arrivals from 574.0 to 629.1 ps) in both revisions, 0.4 ps inside
-the target. Release 1.1 keeps that tree, so its margin is the same. The aim of
-at least 5% of the bound in hand (52.8 ps) at both corners is not yet met by
-design: the tree is balanced against the slices' insertion delay from their
-timing views, with a ``-max_skew`` of 30 ps for the top's own sinks, and most
-of the spread comes from where the slices' inner registers fall against the
-top's. The routed trial of the spine repeater plan measured 50.7 ps at the
-slow corner and 41.6 ps at the fast one, from its placement alone. Any
-rebuild of the base that changes the top's tree, the slice's tree or the
-slice's timing views must check this margin again (``make check-targets``).
+of it.
+
+The tree builder balances each slice's clock pin at the insertion delay of
+the slice's routed timing view and the top's own registers within a skew limit
+of 30 ps, of which it keeps back about 35 ps for routing. A slice's registers
+then lie 224 to 260 ps behind its clock pin at the slow corner, and the
+spread over every sink is the top's window and the eight slices' windows
+taken together. In release 1.1 the top's registers lie at 649.2 to 688.8 ps,
+the slice pins within 11.5 ps of each other, and the earliest slice register
+9.1 ps before the top's first, which gives 48.7 ps at the slow corner and
+32.4 ps at the fast one (release 1.0: 55.2 and 37.7 ps), inside the aim of
+52.8 ps (5% of the bound in hand). That margin rests on where the slice pins
+land in the tree: a skew limit of 20 ps and a pass of ``repair_clock_tree``
+left the routed spread of a trial build at 49.1 and 49.3 ps, and no balance step of the project's own
+holds the slice pins to the top's window. Any rebuild of the base that
+changes the top's tree, the slice's tree or the slice's timing views must
+check the margin again (``make check-targets``).
 
 The clocks meet in the bridge's two asynchronous FIFOs (Gray pointers through
 two-stage synchronizers behind a wrapper), in the synchronized core reset that
@@ -828,7 +834,7 @@ clock path below their common buffer: in release 1.0, a third of such steps
 missed hold at the fast corner without a hold buffer, and 3,890 of the top's
 4,763 hold buffers stood at scan inputs. Ordered by leaf, the chains cross
 between leaves about 1,400 times, against about 11,000 before, and the
-routed top holds 470 hold buffers in all.
+routed top holds 469 hold buffers in all.
 
 .. list-table::
    :header-rows: 1
@@ -1056,8 +1062,8 @@ spacing of least delay. The top is built in five steps:
    a target density of 0.28 it did so, on shift paths in the memory bridge
    up to 30 ps short of hold.
 
-With these steps the routed top holds 53,317 cells and 9,637 um\ :sup:`2`
-(release 1.0: 67,697 and 10,345.1). Its 9,826 spine repeaters stand about
+With these steps the routed top holds 53,323 cells and 9,610 um\ :sup:`2`
+(release 1.0: 67,697 and 10,345.1). Its 9,832 spine repeaters stand about
 140 um of wire apart, not 200 um: ``repair_design`` buffers the driver's own
 net up to the first chain buffers on each side, and on the global routes it
 sizes about 1,100 chain buffers down and buffers their wires once more,

@@ -332,7 +332,7 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      -
      - ``clk_core`` skew 50.7 ps slow, 41.6 ps fast
      - spine_recovery.rst
-   * - release 1.1
+   * - release 1.1 on release 1.0's base, superseded
      - all three
      - ``b08adca``
      - ``make release`` on a clean clone (layouts from a first ``make
@@ -347,3 +347,30 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - 0 (router)
      - 67,697 cells, 10,345 um2 (as release 1.0)
      - release_1_1.rst
+   * - spine repeater plan, third attempt, trials
+     - ``anchoveta_dir``
+     - after ``ade748e``, trial scripts on the top's grid database
+     - global route: scan chains by leaf, taps and chains, the middle band,
+       densities 0.20 to 0.35, padding, hold first, chain size, cluster
+       diameter
+     - -186.6 to +69.2 (global routes)
+     - 0
+     - not read
+     - 53 to 1,854 congested edges
+     - not routed
+     - 53,111 to 55,946 cells, 9,448 to 9,884 um2
+     - spine_recovery.rst
+   * - release 1.1, first run
+     - all three
+     - ``14b309c``
+     - ``make release`` on a clean clone, stopped after the top's run:
+       ``dir_slice`` SIGNOFF PASS, ``anchoveta_dir`` failed equiv (2
+       registers) and gatesim (the scan reorder had moved functional
+       repeaters)
+     - +92.4 (flow's report)
+     - 0
+     - +10.3 (flow's report)
+     - 0
+     - 0 (router)
+     - 53,317 cells, 9,637 um2
+     - spine_recovery.rst

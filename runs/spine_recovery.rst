@@ -3,210 +3,363 @@ Spine repeater recovery, release 1.1
 
 Release 1.1 was to bring the routed top under two new goals, at most 56,000
 placed cells and 9,600 um2 of cell area (release 1.0: 67,697 cells and
-10,345.1 um2), and to restore the ``clk_core`` skew margin. This record gives
-the attempts, the one that reached a routed top (the *spine repeater plan*),
-why it is not in the base of release 1.1, and the state of each part of the
-work. The placement trials of the previous session are in *Spine repeater
-recovery, placement trials* (``top_cells_recovery.rst``).
-
-The base of release 1.1 is release 1.0's: with ``SPINE_PLAN`` unset the flow
-rebuilds the top's placed DEF and netlist byte-identical to 1.0's (compared on
-this machine before the release run), and the slice's LEF, Liberty views,
-GDS, DEF, netlist and SPEF are byte-identical to 1.0's. Both goals therefore
-stay open in ``signoff/pending``.
+10,345.1 um2), and to restore the ``clk_core`` skew margin. The base of
+release 1.1 (``93679f7``) holds 53,323 placed cells and 9,610 um2, and its
+revision by the unchanged ECO 54,286 cells and 9,681 um2. The cell goal is
+met in both revisions, the area goal is missed by 0.1% and 0.8% and stays in
+``signoff/pending``. This record gives the three attempts, the trials that
+decided the base, and the state of each part of the work. The first
+placement trials are in *Spine repeater recovery, placement trials*
+(``top_cells_recovery.rst``).
 
 Attempts
 --------
 
-All placement trials ran the top's global placement and scan stitch stages on
-release 1.0's grid database, with 4 threads each, and were judged on the
-placement estimate at the slow corner with ideal clocks. Placed cells leave
-out taps and the eight slices; ``scripts/cell_breakdown.tcl`` counted them.
-
-.. list-table:: Top placement trials (slow corner, estimated wires)
+.. list-table::
    :header-rows: 1
+   :widths: 8 52 40
 
-   * - trial
-     - change against release 1.0
-     - placed cells
-     - area (um2)
-     - setup WNS (ps)
-   * - release 1.0
-     - none
-     - 59,869
-     - 9,330.0
-     - +66.3
-   * - record's fix
-     - placer keeps no repairs, ``repair_design -max_wire_length 200``
-     - 59,759
-     - 9,400.7
-     - +33.5
-   * - spine layers
-     - the fix, and the spine nets estimated on M4 to M7
-     - 61,028
-     - 9,303.4
-     - +39.3
-   * - no small repeaters
-     - the last, with ``BUFx2``, ``BUFx3`` and ``INVx1`` to ``INVx3`` barred
-     - 53,137
-     - 9,636.1
-     - +38.8
-   * - few cells
-     - spine layers, setup repair with ``-few_cells``
-     - 49,137
-     - 9,038.8
-     - -460.9 (not closed)
-   * - held spine trees
-     - spine layers, spine trees held after ``repair_design``
-     - 50,984
-     - 9,083.4
-     - +34.0
-   * - planned repeaters
-     - held trees, a ``BUFx6f`` per slice column (``BUFx4`` last), grown
-       for the pins' slew limits
-     - 47,511
-     - 8,863.5
-     - +65.8
+   * - attempt
+     - change
+     - result
+   * - 1
+     - the record's fix: the placer keeps no repairs, ``repair_design -max_wire_length 200``
+     - 59,759 cells at placement against 59,869 (``top_cells_recovery.rst``);
+       the repeaters came from setup repair buffering every spine tree anew
+   * - 2
+     - spine layers M4 to M7, spine trees held through setup repair, one planned
+       repeater per slice column on the driver's track (build d, ``b08adca``
+       with the former ``SPINE_PLAN=1``)
+     - routed at 60,931 cells and 10,199.5 um2, but the unchanged ECO left 20
+       routing violations at x 407.5 to 409.3 um, y 345.2 to 351.0 um
+   * - 3
+     - scan chains ordered by clock leaf, a tap and a chain buffer per column
+       in a band along the middle of the spine, placement density 0.24, hold
+       before setup on the global routes (``68f4bc0``)
+     - routed at 53,323 cells and 9,610 um2, setup +86.0 ps; the unchanged
+       ECO routes clean
 
-The cause of the repeaters, read from the setup repair's table on the trial
-with spine layers: 712 ends missed setup after ``repair_design`` (103 ports,
-279 from slice outputs, 104 into slice inputs, 39 slice to slice, 187 inside
-the top), but its first pass sized all cells and then buffered every net
-anew in one step (11,825 buffers out, 23,042 in), with small inverters about
-90 um apart on spine trees whose paths had 400 ps of slack. The spine's
-repeaters come from that step, not from the wire limit (the trials with and
-without the limit ended within 0.2%). Holding the spine trees through setup
-repair stopped it. Planned repeaters then replaced ``repair_design``'s
-branch-by-branch buffering of the broadcast buses, which had put a small
-buffer on each of the eight slice branches of a bus bit.
+Trials of the third attempt
+---------------------------
 
-Routed runs of the spine repeater plan
---------------------------------------
-
-Four full builds of the top (8 threads, the slice rebuilt unchanged each
-time) took the plan through routing. Figures are the flow's final report at
-the slow corner, hold at the fast corner.
+All trials ran on the top's grid database with the slice of release 1.0 and
+were judged at global route, with the stage's own report (slow setup after its
+repairs, fast hold). Congested edges are the global router's report entries
+with more use than room, and the window is the 16 x 16 um square at x 400 to
+416 um, y 340 to 356 um below the south-east corner of slice 1, where the core
+links come down off the slice and where both failed ECOs stopped. Release 1.0
+had 506 congested edges and 26% of that window in cells.
 
 .. list-table::
    :header-rows: 1
 
-   * - build
-     - change
-     - result
-   * - a
-     - trees held at placement only
-     - 68,482 cells, 10,583 um2, setup -24.8 ps: setup repair after the
-       clock tree buffered the freed spine trees anew with ``INVx1`` and
-       ``INVx2`` chains
-   * - b
-     - trees held through every setup repair and ``repair_design``
-     - detailed routing failed: 607 nets over their slew bound after the
-       first route, and the second route, with those nets spaced, left
-       65,978 violations
-   * - c
-     - ``repair_design`` free after placement, planned repeaters sized for
-       190 ps of slew
-     - 60,923 cells, 10,199.0 um2, setup +31.1 ps, hold +10.0 ps; detailed
-       routing took 917 s against 53 s for release 1.0, in a second search
-       for pin access to the slices under the spine nets' layer rule
-   * - d
-     - layer rule dropped before detailed routing (the global routes keep
-       the spine on M4 to M7)
-     - 60,931 cells, 10,199.5 um2, setup +63.9 ps, hold +10.1 ps, detailed
-       routing 210 s; the ECO failed (below)
+   * - trial
+     - change against the one above it
+     - cells
+     - area (um2)
+     - setup (ps)
+     - congested, window
+   * - build d plan, chains by leaf
+     - build d's flow, scan chains ordered by leaf after the tree
+     - 55,946
+     - 9,883.8
+     - -18.4
+     - 1,854, 39%
+   * - by leaf and buffer
+     - leaves under one buffer in a row
+     - 55,626
+     - 9,850
+     - -33.7
+     -
+   * - tap and chain
+     - a tap and a chain buffer per column, on the driver's track
+     - 54,431
+     - 9,852
+     - -54.5
+     -
+   * - middle band
+     - the buffers in a 60 um band along the middle of the spine
+     - 53,718
+     - 9,858
+     - +23.4
+     - 1,194, 39%
+   * - routability
+     - placement also routability-driven
+     - 53,718
+     - 9,858
+     - +23.4
+     - the same placement
+   * - padding
+     - one site of padding on each side of every cell in placement
+     - 53,111
+     - 9,448
+     - -70.0
+     - setup repair taken back
+   * - density 0.28
+     - band, target density 0.28 in place of 0.35
+     - 54,130
+     - 9,538
+     - -186.6
+     - setup repair taken back
+   * - density 0.28, hold first
+     - hold repaired ahead of setup on the global routes
+     - 54,463
+     - 9,714
+     - -8.8
+     - 1,026, 34%
+   * - density 0.24
+     - band, 0.24
+     - 53,605
+     - 9,665
+     - +68.0
+     - 191, 24%
+   * - density 0.20
+     - band, 0.20
+     - 54,655
+     - 9,692
+     - +69.2
+     - 53, 22%
+   * - 0.24, hold first, chain ``BUFx4``
+     - chain buffers start at ``BUFx4``
+     - 54,116
+     - 9,714
+     - +64.8
+     - routed: ECO clean
+   * - 0.24, hold first, chain ``BUFx6f``
+     - chain buffers start at ``BUFx6f`` (the base, before the fix below)
+     - 53,312
+     - 9,637
+     - +67.7
+     - routed: ECO clean
+   * - clusters of 60 um, 80 um
+     - the base with the tree's cluster diameter at 60 and 80 um
+     - 53,863, 54,569
+     - 9,645, 9,745
+     - +66.6, +50.3
+     -
+   * - slack for area
+     - the base's placement with setup repair giving slack for area
+     - 54,726
+     - 9,558
+     - -151.0
+     - setup not closed
 
-Build d is what ``SPINE_PLAN=1`` makes, in a clean build folder, from the
-commit that holds this record's flow (``b08adca``).
+Each change was read from the reports before the next: the leaf order from
+the hold ends (below), the tap and chain from the global routes of the
+chains, the band from the congestion report, and the density from the window.
+The trials whose setup repair was taken back ended with a hold miss of up to
+30 ps on shift paths in the memory bridge that the repair could not mend, so
+it withdrew every change. Repairing hold first on the global routes removed
+that, and the base keeps it.
+
+Where the hold buffers stood
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's 4,763 hold buffers were traced to the pins that their chains
+end on: 3,890 drive a scan input, 417 a register's data input, and 454 other
+hold buffers. On the fast corner's timing of release 1.0, a shift step between
+two flops on the same leaf of the tree needed a hold buffer in 4 of 3,924
+cases, and a step between two leaves in 3,854 of 11,076, because the derated
+clock path below their common buffer takes the hold margin. Ordering each
+chain by leaf cut the steps between leaves from about 11,000 to about 1,400.
+The base holds 469 hold buffers: 63 at scan inputs, 264 at data inputs and
+142 in chains.
 
 .. code-block:: text
 
-   build d, final (cell_breakdown.tcl)
-   repeaters on spine nets            repair_design                          8282      827.5
-   repeaters on spine nets            other step (planned)                   2950      352.4
-   repeaters on spine nets            setup repair                             22        2.0
-   repair_design buffers, elsewhere   repair_design                          2240      228.1
-   setup repair, elsewhere            setup repair                           5173      363.2
-   setup repair, elsewhere            setup repair (rebuilt logic)            328       36.8
-   resized synthesis cells            sizing in repairs                      5301      806.1
-   hold buffers                       hold repair                            6797      462.5
-   port buffers                       buffer_ports                           1050       83.9
-   clock cells                        clock tree stage                       1616      296.3
-   total                                                                    60931    10199.5
-   top to slice trees   882, 9.4 repeaters a tree, 129.3 um of wire a repeater (1.0: 11.7, 69.9)
+   hold_ends (release 1.0)       hold_ends (base of 1.1)
+   chain             454         chain             142
+   flop SI          3890         flop SI            63
+   flop D            417         flop D            264
 
-The ECO on build d
-~~~~~~~~~~~~~~~~~~
+Where the spine chains lost their slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The unchanged ECO script added 980 cells and unrouted 1,873 nets (release 1.0:
-743 and 1,416). Its detailed route stopped after 16 rounds with 20 violations,
-all within 2 x 6 um at x 407.5 to 409.3 um, y 345.2 to 351.0 um, near the
-north edge of the spine in the middle of the die. The base of build d holds
-740 cells in the 16 x 16 um window there, against 575 in release 1.0, and 94
-registers against 46. Without the placer's repairs, global placement spread
-the cells for the netlist as synthesized; the 16,000 buffers that the repairs
-add afterwards were legalized into the same clusters. The base routed clean,
-but left the ECO no room there. A placement that allows for the buffers to
-come (padding of the central clusters, or a density that counts them) is the
-next step, and was not run. The ECO script was not changed to route further
-rounds, since the issue is the base's crowding.
+With one repeater per column on the driver's track, global routing took
+about 3,600 buffers more than placement had planned. Of the 561 slew misses
+after global routing, 535 were at the inputs of planned repeaters that
+``BUFx16f`` or ``BUFx12f`` planned repeaters drove. One such net ran 522 um
+in the global routes for a Steiner length of about 350 um, with 154 um of
+vertical detours, around the congested rows at the north slices' pins
+(y 330 to 360 um), where the drivers stand:
 
-Release 1.0 and 1.1 against build d
-------------------------------------
+.. code-block:: text
 
-Release 1.1's base and revision are release 1.0's layouts, so one column
-serves both. Release figures are from the release 1.1 run and its own checks;
-build d's from the flow's report, ``cell_breakdown.tcl`` and the flat timing
-run by hand with the same script and settings as ``make check-flat``. Power is
-from top whole run 5 of release 1.0 (per-instance, typical corner,
-``top_cells.rst``); none was computed for build d.
+   spine_rep130358/A limit 320.00 slew 741.45 net spine130359 driver spine_rep130359/Y BUFx16f
+    Layer M4 : 122.55um   Layer M5 : 121.98um   Layer M6 : 117.99um   Layer M7 : 160.17um
+
+The tap and chain split the column's branches from the wire to the next
+column, and the band put the chains where the horizontal layers are free:
+the slew misses after global routing fell from 561 to 20.
+
+The ECO on the third attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At a density of 0.35 the unchanged ECO failed on the third attempt's base as
+on build d, with 15 violations at x 407.4 to 408.0 um, y 349.7 to 355.7 um,
+among the nets of the core link inputs (``core0_req_addr[12]``) that come down
+off slice 1 there. The window held 732 cells (39%) against 575 (26%) in
+release 1.0. At 0.24 it holds 498 (24%), and the ECO routes clean: on the
+base of ``93679f7`` it adds 963 cells, resizes 129 and moves 185, 2.35% of
+the top's cells, changes no clock cell, and ends at setup +5.4 ps and hold
++10.6 ps in the flow's report. The ECO script was not changed.
+
+The first release run
+~~~~~~~~~~~~~~~~~~~~~
+
+The first release run of the third attempt, on ``14b309c``, built the same
+layouts as the working build. ``dir_slice`` passed, but the top failed the
+sign-off command's equivalence and gate-level simulation:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 230 s
+           fail registers: 2 of 15392 registers' next states differ from the synthesised netlist: u_invalidation_merge0.inv_kind, u_invalidation_merge1.inv_kind
+   FAIL  gatesim      14 of 24 items passed, 531 s
+           fail final/test=coherent: ... ERROR cycle 491: recall of line 0000066108 to core 10, which never asked for ownership
+
+Equivalence of the netlists written at each step of the clock tree stage put
+the fault in the scan reorder: the placed netlist and the one after the tree
+were equivalent, the one after the reorder was not. To move a chain's end to
+its new last flop, the reorder walked back from ``scan_out`` through
+repeaters and moved the input of the first one behind the old last flop; on
+four chains that repeater also drove functional loads (such as
+``load_slew155267`` and ``rebuffer162859``), which then read another flop.
+The reorder now moves only the port's own buffer and checks that the chain
+ends on its last flop; the netlists after the reorder, after the stage and
+after routing, of both revisions, prove equivalent. The run was stopped, and
+the release was run again on ``93679f7``.
+
+Release 1.0 against release 1.1
+-------------------------------
+
+Release 1.0's figures are from its release run and ``make checks``; power is
+from top whole run 5 (per instance, typical corner, ``top_cells.rst``).
+Release 1.1's are from the flow's reports of ``93679f7`` in the working build,
+whose DEF, netlist and SPEF of both revisions are byte-identical to those of
+the release run, from ``cell_breakdown.tcl``, and from the project's flat
+timing on that layout.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.0 and 1.1
-     - build d (not released)
-   * - placed cells, base
-     - 67,697
-     - 60,931
-   * - cell area, base
-     - 10,345.1 um2
-     - 10,199.5 um2
+     - release 1.0
+     - release 1.1
+   * - placed cells, base and revision
+     - 67,697 and 68,443
+     - 53,323 and 54,286
+   * - cell area, base and revision
+     - 10,345.1 and 10,400.1 um2
+     - 9,610 and 9,681 um2
    * - spine repeaters
      - 20,866 (17,024 from the placer)
-     - 11,254 (2,950 planned, 8,282 ``repair_design``)
+     - 9,832 (4,225 planned, 5,585 ``repair_design``, 22 setup repair)
    * - other repair buffers (``repair_design``, setup repair, rebuilt logic)
      - 7,286
-     - 7,741
+     - 7,913
    * - resized synthesized cells
      - 4,780
-     - 5,301
+     - 5,643
    * - hold buffers
      - 4,763 (306.5 um2)
-     - 6,797 (462.5 um2)
+     - 469 (38.2 um2)
+   * - clock cells (tree, clock gates)
+     - not broken out
+     - 1,744 and 92 (371.6 um2)
    * - spine wire on M2, M3, M4, M5, M6, M7
      - 16.2, 16.3, 22.2, 18.3, 19.0, 8.0%
-     - 5.2, 7.9, 22.9, 16.7, 28.8, 18.4%
-   * - power of the top's own cells
-     - 10.05 mW (typical)
-     - not computed
+     - 6.1, 8.4, 25.9, 21.1, 25.9, 12.6%
+   * - routed spine wire per spine repeater
+     - 69.9 um
+     - 140.3 um (top to slice), 134.0 um (slice to top)
    * - flow's final setup and hold, base
      - +50.7 ps, +10.1 ps
-     - +63.9 ps, +10.1 ps
-   * - revision by ECO
-     - 68,443 cells; flat setup +3.0 ps
-     - not made: 20 routing violations
+     - +86.0 ps, +10.6 ps
+   * - flow's final setup and hold, revision
+     - not read
+     - +5.4 ps, +10.6 ps
    * - flat timing, base (slow setup, slow hold, fast hold)
      - +33.3, +21.8, +10.1 ps
-     - +33.3, +5.6, +6.5 ps
+     - +33.3, +15.9, +10.1 ps
+   * - flat timing, revision (slow setup, slow hold, fast hold)
+     - +3.0, +23.2, +10.1 ps
+     - +5.2, +14.9, +9.2 ps
    * - ``clk_core`` skew over every sink, slow and fast
      - 55.2 ps, 37.7 ps
-     - 50.7 ps, 41.6 ps
+     - 48.7 ps, 32.4 ps
    * - ``clk_core`` insertion, slow
      - 574.0 to 629.1 ps
-     - 613.0 to 663.7 ps
+     - 640.1 to 688.8 ps
+   * - power of the top
+     - 10.05 mW (top's own cells, typical)
+     - the sign-off command's figure in the release record
 
-The picture of build d's routed top is ``anchoveta_dir_spine_trial.png``.
+.. code-block:: text
+
+   base of 1.1, final (cell_breakdown.tcl)
+   repeaters on spine nets            repair_design                          5585      553.5
+   repeaters on spine nets            other step (planned)                   4225      458.4
+   repeaters on spine nets            setup repair                             22        2.0
+   repair_design buffers, elsewhere   repair_design                          2009      202.2
+   setup repair, elsewhere            setup repair                           5599      364.8
+   setup repair, elsewhere            setup repair (rebuilt logic)            305       33.1
+   resized synthesis cells            sizing in repairs                      5643      859.9
+   hold buffers                       hold repair                             469       38.2
+   port buffers                       buffer_ports                            977       82.9
+   clock cells                        clock tree stage                       1744      330.4
+   clock cells                        synthesis (clock gates)                  92       41.2
+   synthesized logic, as synthesized  synthesis                             26653     6643.5
+   total                                                                    53323     9610.1
+
+Worst paths
+~~~~~~~~~~~
+
+The flat setup of both releases is the same slice path (+33.3 ps), which no
+top change touches, and so is the fast corner's flat hold (+10.1 ps, a shift
+path inside the slices). The top's own worst setup rose from +50.7 to
++86.0 ps in the flow's report. The spine's chains now run one stage per
+column on the middle of the spine, with 7,460 repeaters on 875 trees from the
+top into the slices (8.5 a tree) against 11.7 a tree in release 1.0. In the
+revision the worst setup is the link outputs again (+5.4 ps in the flow's
+report).
+
+Flat hold lost 5.9 ps at the slow corner. The worst slow end is an input
+port path, ``core1_req_data[21]`` to ``u_ingress1.port_flit[21]``, through two
+inverters: the input delay counts from the port reference register at
+627.2 ps (the mean of the top's registers, early arrival 583.8 ps), and the
+capturing register's clock arrives at 670.3 ps, late in the top's window,
+which spreads over 649.2 to 688.8 ps against 592.7 to 629.1 ps in release
+1.0. It keeps +15.9 ps. In the revision, whose link budgets rise to 555 ps,
+the same kind of path is the worst at both corners: +14.9 ps at the slow
+one, and +9.2 ps at the fast one on ``core1_req_data[40]`` into
+``u_ingress1.port_flit[40]``, 0.9 ps under release 1.0's +10.1 ps.
+
+.. code-block:: text
+
+   583.8  583.8   clock network delay (propagated)
+    24.6  608.4 v core1_req_data[21] (in)
+    59.7  668.1 ^ rebuffer169095/Y (INVx1_ASAP7_75t_R)
+    28.2  696.3 v rebuffer169096/Y (INVx1_ASAP7_75t_R)
+   670.3  670.3   clock network delay (propagated)
+            15.9   slack (MET)
+
+Skew
+~~~~
+
+The spread over every sink is the top's own registers' window and the slices'
+registers' windows, each 224 to 260 ps behind its slice's clock pin at the
+slow corner. In release 1.0 the slice pins spread over 15.4 ps (349.1 to
+364.5 ps) and the earliest slice register came 18.7 ps before the top's first;
+in release 1.1 the pins spread over 11.5 ps (415.8 to 427.3 ps), and the
+top's window (649.2 to 688.8 ps) covers the slices' registers but for 9.1 ps
+at slice 4. The tree builder balances each slice's clock pin at the view's
+insertion delay and the top's sinks within its 30 ps limit (it reports
+22.8 ps and a reserve of 35.1 ps for routing); a skew limit of 20 ps and
+``repair_clock_tree`` were tried on the base before the fix and left the
+routed spread at 49.1 and 49.3 ps. The margin of 4.1 ps under the aim at the
+slow corner is therefore the result of where the slice pins land, not of a
+balance step of the project's own.
 
 State of the work
 -----------------
@@ -218,65 +371,38 @@ State of the work
    * - part
      - state
    * - the record's fix in the base flow
-     - Open. Tried, extended (spine layers, held trees, planned repeaters)
-       and routed as build d: 10.0% fewer cells and 1.4% less area than
-       release 1.0 at better setup, but the revision could not be made on
-       it. The flow carries it behind ``SPINE_PLAN``; the base of release
-       1.1 does not use it. The wire limit of 200 um is derived in the
-       specification (Floorplan, *Spine repeaters*).
+     - Done. The placer keeps no repairs, ``repair_design`` runs with the wire
+       limit of 200 um derived in the specification (Floorplan, *Spine
+       repeaters*), and the spine has planned taps and chains. Cells 53,323
+       (goal met), area 9,610 um2 (goal missed by 10 um2, pending).
    * - off-spine, hold and resized groups
-     - Read, not cured. The 5,399 off-spine buffers of release 1.0 were made
-       by the placer's kept ``repair_design`` pass. Without it, the same nets
-       took 2,240 ``repair_design`` buffers and 5,173 setup repair buffers in
-       build d, so they are needed for timing, not excess; the worst of their
-       paths before repair are the link outputs ``core1_rsp_data`` across the
-       slices (-563 ps on the estimate) and the link inputs, whose nets break
-       the slew limit until ``buffer_ports``. Hold buffers rose from 4,763 to
-       6,797 in build d, where the faster spine leaves less hold margin at
-       the slice ports; each is made by hold repair at a 10 ps margin with
-       ``-hold_missed_only``, and no count of the hold ends by path was made.
-       Resized cells (4,780, build d 5,301) come from the sizing pass that
-       setup repair runs over all cells before detailed routing
-       (RSZ-9969); they add no cells.
+     - Read. The 5,399 off-spine buffers of release 1.0 were the placer's kept
+       ``repair_design`` pass; without it the same nets take 2,009
+       ``repair_design`` and 5,904 setup repair buffers, which their paths need
+       (the worst before repair are the link outputs ``core1_rsp_data``). The
+       hold buffers were excess at their cause, the scan order, and fell from
+       4,763 to 469. Resized cells (5,643) come from the sizing pass of setup
+       repair and add about 106 um2 over their synthesized sizes (measured on
+       build d); they add no cells.
    * - ``clk_core`` skew margin
-     - Open. The base's tree is release 1.0's, so the skew over every sink
-       stays 55.2 ps at the slow corner (574.0 to 629.1 ps) and 37.7 ps at the
-       fast one (365.9 to 403.6 ps) against the 52.8 ps aim. Build d measured
-       50.7 ps at the slow corner (613.0 to 663.7 ps) and 41.6 ps at the fast
-       one in the project's flat timing, by its placement, not by a change
-       to the tree.
+     - Met in measurement at both corners (48.7 ps slow, 32.4 ps fast, aim
+       52.8 ps), but not by a balance step of the project's own (above).
    * - the revision
-     - Made by the unchanged ECO on the unchanged base, as in release 1.0.
+     - Made by the unchanged ECO on the new base: 2.35% of the cells changed,
+       clock tree unchanged.
    * - timing against release 1.0
-     - The same layouts, so no path lost. In build d, the flow's setup at the
-       top rose from +50.7 to +63.9 ps, and flat setup stayed +33.3 ps (a
-       slice path), but flat hold fell from +21.8 to +5.6 ps at the slow
-       corner and from +10.1 to +6.5 ps at the fast one; the paths that lost
-       were not read.
+     - Setup no worse at every level and flat. Flat hold of the base is the
+       same at the fast corner and 5.9 ps lower at the slow one; that of the
+       revision 0.9 ps and 8.3 ps lower. Each loss is a core link input path
+       into a register late in the top's wider clock window (above).
    * - slice hand-off constraints
-     - Done: ``make handoff`` writes both modes of the slice's constraints
-       with the reference register named, as for the top. Read back in the
-       place-and-route tool on the slice's routed database and SPEF, the
-       written and the source constraints give the same worst slacks
-       (``func``: setup +33.31 ps, hold +10.07 ps; ``shift``: setup
-       +4,671.37 ps, hold +10.07 ps).
-
-Next steps, not run
--------------------
-
-- Place again after the repairs: spread the cells once the planned repeaters
-  and ``repair_design``'s buffers stand, or pad the central clusters, so that
-  the middle of the spine keeps the routing room the ECO needs; then route
-  build d's flow and the ECO again.
-- Skew: the spread over every sink is set where the slices' inner registers
-  (232.8 to 263.6 ps behind their clock pins at the slow corner) fall against
-  the top's own registers. Aiming the top's registers at the middle of that
-  window, not at the slices' pins, is the design lever; it was not tried.
+     - Done in ``b08adca``; the slice is byte-identical to release 1.0's, so
+       its constraints and views are unchanged.
 
 Not run
 -------
 
-No sign-off run was made on build d, and no power figure, IR drop or flat
-timing of its revision exists. The placement trials were not routed. The
-hot spot of the ECO was read from the DEF and the router's report, not
-analysed further.
+No power figure of the top's own cells was computed for release 1.1 (the
+sign-off command's power of the whole top is in the release record). The
+slack-for-area trial and the cluster trials were not routed. The hot window
+was read from the DEF and the router's report, not analysed further.

@@ -31,20 +31,23 @@ report lines of each level.
 
 ### Release 1.1
 
-Release 1.1 is commit b08adca. On a clean clone of that commit with an empty
-`build/`, one `make signoff` call built all three layouts and a second call,
-`make release`, ran the sign-off command on them with the release bars
-([runs/release_1_1.rst](runs/release_1_1.rst)). `dir_slice` ended SIGNOFF PASS with the release bars; `anchoveta_dir` and `anchoveta_dir_eco` ended SIGNOFF FAIL on their two new goals alone, which are open in signoff/pending, with every other check passing. `make checks` and `make checks-eco` passed on the same build.
+Release 1.1 is commit 93679f7. Rebuild it the same way, from a clean clone
+of that commit with an empty `build/`, by `make release`
+([runs/release_1_1.rst](runs/release_1_1.rst)).
 
-Release 1.1 was to recover the top's spine repeaters and restore the
-`clk_core` skew margin. Its base layouts are release 1.0's, byte for byte:
-the spine repeater plan, which routed the top in 60,931 cells, left the
-unchanged ECO 20 routing violations, so it stays a trial behind `SPINE_PLAN=1`
-([runs/spine_recovery.rst](runs/spine_recovery.rst)). The top's two new goals
-(`placed_cells` at most 56,000 and `cell_area_um2` at most 9,600 um2) are
-therefore not met and stand in signoff/pending. What release 1.1 adds is the
-slice's constraints handed off standalone, with their port reference
-register named. See *Status*.
+Release 1.1 recovers the top's spine repeaters and keeps the slice as
+released: its layout, LEF, Liberty views and GDS are byte-identical to
+release 1.0's. The top places the synthesized netlist at a target density of
+0.24 without the placer's own repairs, gives each bus into the slices a
+planned tap and chain buffer per slice column along the middle of the spine,
+orders its scan chains by leaf of the clock tree, and repairs hold ahead of
+setup on the global routes. The routed top holds 53,323 cells and 9,610 um2
+(release 1.0: 67,697 and 10,345), with 469 hold buffers in place of 4,763,
+and the revision is made by the unchanged ECO
+([runs/spine_recovery.rst](runs/spine_recovery.rst)). The goal of at most
+56,000 placed cells is met in both revisions; the goal of at most 9,600 um2
+of cell area is missed by 10 um2 in the base and 81 um2 in the revision and
+stands in signoff/pending. See *Status*.
 
 ## Targets and results
 
@@ -82,52 +85,49 @@ differ only in their dates) unless the last column names another.
 ## Status
 
 Release 1.0 closed with every level and the revision by ECO passing sign-off
-with the release bars from a clean checkout. In release 1.1 the slice still
-passes; the top and the revision fail the release bars only on the two new
-goals, which are open (signoff/pending), and every other check of theirs
-passes. `make checks` and `make checks-eco` passed on the release build. Every own check fails on its bad input
-(`make check-cases`, ten cases, release 1.0). The hand-off views of both
-revisions are built and read back.
+with the release bars from a clean checkout. Release 1.1 changes the top's
+base layout and makes the revision again on it; the slice is release 1.0's,
+byte for byte. The state of its run is in *Targets and results* and in
+[runs/release_1_1.rst](runs/release_1_1.rst). Every own check fails on its
+bad input (`make check-cases`, ten cases, release 1.0).
 
-After the release, three directed cases were added for survivors of the
+After release 1.0, three directed cases were added for survivors of the
 slice's mutants run and one for the directory size after a core-domain reset.
 With them the bench, coverage and mutants checks pass on both levels
 (`--only bench,coverage,mutants`), and the slice's survivors fall from seven
 to four, each argued equivalent in [doc/verification.rst](doc/verification.rst).
-They change the testbench only, so the release runs stand for the design.
 
 Release 1.1, item by item:
 
-- Spine repeaters: not in the base. The record's fix, extended with the
-  spine's layers, held spine trees and one planned repeater per slice column,
-  routed the top in 60,931 cells and 10,199.5 um2 with setup +63.9 ps, but the
-  unchanged ECO left 20 routing violations where the new placement crowds the
-  middle of the spine. It stays behind `SPINE_PLAN=1`, and both goals stay in
-  signoff/pending with release 1.0's figures
-  ([runs/spine_recovery.rst](runs/spine_recovery.rst)).
-- Off-spine buffers, hold buffers and resized cells: read, each traced to the
-  step that makes it; none was found to be excess that could be cut at its
-  cause, and the hold buffers were not counted path by path.
-- `clk_core` skew margin: open. The tree is release 1.0's (55.2 ps against
-  55.6 ps, aim 52.8 ps).
-- The revision by ECO: release 1.0's, made by the unchanged script on the
-  unchanged base.
-- Timing: the same layouts as release 1.0, so no level lost.
-- Hand-off: the slice's constraints now go out standalone, with the port
-  reference register written out, and read back to the same worst slacks.
-- This README names release 1.0's commit and how to rebuild it.
+- Spine repeaters: in the base. The placer keeps no repairs, `repair_design`
+  cuts no wire over 200 um (derived in the specification, Floorplan, *Spine
+  repeaters*), and the buses into the slices get planned taps and chains.
+  Placed cells 53,323 (goal met), cell area 9,610 um2 (goal missed by 10 um2
+  after three attempts, pending with its cause).
+- Off-spine buffers, hold buffers and resized cells: each traced to the step
+  that makes it. The hold buffers were excess at their cause, the scan order,
+  and fell from 4,763 to 469; the other groups are needed by their paths.
+- `clk_core` skew margin: 48.7 ps at the slow corner and 32.4 ps at the fast
+  one against the aim of 52.8 ps, but the margin rests on where the slice
+  pins land in the tree, not on a balance step of the project's own.
+- The revision by ECO: the unchanged script on the new base, 2.35% of the
+  cells changed, clock tree unchanged, equivalent to the frozen RTL.
+- Timing: setup no worse at any level; flat hold is lower on core link input
+  paths (base 5.9 ps at the slow corner, revision 0.9 ps at the fast one and
+  8.3 ps at the slow one).
+- Hand-off: the slice's constraints go out standalone, with the port
+  reference register written out.
+- This README names the commits of both releases and how to rebuild them.
 
 Open, and watched:
 
-- The top's clk_core skew over all sinks, slices included, is 55.2 ps against
-  55.6 ps allowed. Any rebuild of the base that changes a clock tree or the
-  slice's timing views must check it again.
-- DRC is sampled at each level. Further draws of the slice (three), the top
-  (one) and the revision (one, on the release build) were clean.
-- Layout doubles the top's cell count, mostly with repeaters that timing-driven
-  global placement leaves on the spine buses
-  ([runs/top_cells.rst](runs/top_cells.rst)). The spine repeater plan cuts
-  that by 10% but needs a placement that leaves the ECO room.
+- The cell-area goal of both revisions (signoff/pending). The spine's
+  repeaters stand about 140 um of wire apart, against the 200 um of least
+  delay, because `repair_design` buffers the drivers' own nets and splits
+  about 1,100 chain wires on the global routes.
+- The skew margin at the slow corner (4.1 ps). Any rebuild of the base that
+  changes a clock tree or the slice's timing views must check it again.
+- DRC is sampled at each level.
 - Paths through the SRAMs rest on their typical-only timing views and are
   estimates, and so are the SRAMs' power and IR figures.
 
@@ -139,8 +139,8 @@ Known limits of the design as released:
 - The memory bridge grants each slice one request flit of credit, so a slice's
   memory write takes about 20 cycles.
 - The spine is sized by its 2,500 bus wires, not by its cells, so its rows are
-  mostly empty. The top's own rows, outside the slices, hold 10,345 um2 of
-  cells in about 170,900 um2 of core (6%, release run), and those of the east
+  mostly empty. The top's own rows, outside the slices, hold 9,610 um2 of
+  cells in about 170,900 um2 of core (6%, release 1.1), and those of the east
   strip north and south of the spine hold none (layout picture above).
 - A slice issues an operation that uses its data array at most every three to
   four cycles, so its peak rate is one line every four cycles.
@@ -162,7 +162,6 @@ check.
 | `make place-dir_slice`, `make place-anchoveta_dir` | synthesis through placement and scan stitching |
 | `make signoff-layout` | both levels to routed databases, GDS, DEF, netlists, SPEF and the slice's LEF and Liberty views, the late change by ECO, and the timing models of both revisions of the top |
 | `make eco` | the late change alone, on the routed top |
-| `SPINE_PLAN=1 make signoff-layout` | in a clean `build/`: the top with the spine repeater plan, a trial outside the base; its ECO does not route yet |
 | `make signoff` | everything above from a clean checkout, then the sign-off command on the slice and both revisions of the top (one at a time, 12 jobs each), and the project's own checks |
 | `make release` | `make signoff` with the sign-off command's release bars |
 | `make handoff` | the hand-off views of the slice and both revisions of the top, in `build/handoff`: GDS, DEF, netlists, SPEF, LEF abstracts, Liberty views and models, SDC by mode with the port reference registers written out, and the ECO files |
