@@ -32,6 +32,7 @@ Attempts
        with the former ``SPINE_PLAN=1``)
      - routed at 60,931 cells and 10,199.5 um2, but the unchanged ECO left 20
        routing violations at x 407.5 to 409.3 um, y 345.2 to 351.0 um
+       (picture ``anchoveta_dir_spine_trial.png``)
    * - 3
      - scan chains ordered by clock leaf, a tap and a chain buffer per column
        in a band along the middle of the spine, placement density 0.24, hold
