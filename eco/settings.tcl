@@ -14,9 +14,11 @@ set pin_length 0.5
 # Repair
 # New buffers on the link's long nets come from the repair of slew and
 # capacitance, with wires of at most 150 um between them. Setup repair aims
-# 20 ps above zero, because the new routes took about 10 ps off the slack
-# that the repair had reached before them.
+# 30 ps above zero, and a round that ends under 25 ps repairs again, because
+# the new routes take about 10 ps off the slack that the repair reached, and
+# on the base of release 1.1 the fill placed after the last round took 9 ps
+# more, and sign-off read 6 ps under the flow's final report.
 set eco_wire_length 150
-set eco_setup_margin 20
-set eco_setup_target 10
+set eco_setup_margin 30
+set eco_setup_target 25
 set eco_hold_margin 10

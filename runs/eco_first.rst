@@ -196,3 +196,26 @@ and SPEF byte-identical):
 
    eco: base has 82625 instances, fillers aside: 67697 placed cells, 14920 taps, 8 slices
    eco: 746 cells added, 120 resized, 194 moved, of 68443 placed cells; changed 1.55%
+
+On the base of release 1.1
+--------------------------
+
+The unchanged script made the revision on the new base (``93679f7``) and
+routed clean: 963 cells added, 129 resized and 185 moved, 2.35% of the top's
+cells, no clock cell changed. Its last round read +14.8 ps of setup, the final
+report after fill +5.4 ps, and the release run's sign-off missed by 0.5 ps:
+
+.. code-block:: text
+
+   eco: round 3, setup WNS 14.8 ps, hold WNS 10.4 ps, 0 slew and capacitance misses
+   eco: final setup WNS 5.4 ps, hold WNS 10.6 ps
+   FAIL  slack        47 of 48 items passed, 411 s
+           fail setup/func/SS: -0.000544 ns (at least 0), mem_rsp_data[109] to u_memory_bridge.u_port.rsp_data_pin[109]$_DFF_P_/D
+
+The worst path is again a memory response input from the south edge. The
+fill after the last round took 9.4 ps off it, against 0.8 ps on the base of
+release 1.0, and sign-off read 6 ps under the final report. Only the
+settings changed: setup repair now aims 30 ps above zero, and a round that
+ends under 25 ps repairs again. The script itself is the same. Rebuilt so on
+the same base, the revision changes 963, 132 and 182 cells (2.35%), no clock
+cell, and ends at +31.9 ps in round 3 and +28.9 ps in the final report.
