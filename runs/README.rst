@@ -374,3 +374,29 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - 0 (router)
      - 53,317 cells, 9,637 um2
      - spine_recovery.rst
+   * - release 1.1
+     - all three
+     - ``93679f7``
+     - ``make release`` on a clean clone: ``dir_slice`` SIGNOFF PASS,
+       ``anchoveta_dir`` SIGNOFF FAIL on the open area goal and the record
+       only, ``anchoveta_dir_eco`` failed slack by 0.5 ps (its other checks
+       still running when recorded)
+     - +49.9 slice, +105.6 top, -0.5 revision
+     - -0.5 (revision)
+     - +8.9 slice, +10.1 top
+     - 0
+     - 0 (router), DRC clean on sampled windows
+     - 53,323 cells, 9,610.1 um2
+     - release_1_1.rst
+   * - revision on the ECO's new settings
+     - ``anchoveta_dir_eco``
+     - working tree after ``93679f7``
+     - ECO rebuilt, sign-off ``--only slack``, own equivalence, scan and flat
+       timing
+     - +12.5 (sign-off), +28.7 (flat)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0 (router)
+     - 54,286 cells, 9,681.4 um2
+     - eco_first.rst

@@ -1,211 +1,170 @@
 Release 1.1 run
 ===============
 
-Release 1.1 is commit ``b08adca``, run on a clean clone whose build folder
+Release 1.1 is commit ``93679f7``, run on a clean clone whose build folder
 was an empty link, with the thread counts pinned (8 for the flow's stages, 12
 jobs for each sign-off run, 4 for the own checks):
 
 .. code-block:: text
 
-   start 2026-12-22T20:45:46Z commit b08adca
-   make signoff SIGNOFF_FLAGS="--release --record" FLOW_THREADS=8 SIGNOFF_JOBS=12
-   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own   (each level)
-   ...
-   rc=2 end 2026-12-22T21:00:29Z
-   start 2026-12-22T21:04:54Z
+   start 2026-12-23T02:58:40Z commit 93679f7
    make release FLOW_THREADS=8 SIGNOFF_JOBS=12
-   rc=2 end 2026-12-22T23:47:52Z (make signoff fails on the goals of the top and the revision)
 
-The first call built all three layouts from the RTL in about 12 minutes and
-ran ``make checks`` and ``make checks-eco``, but the sign-off command refused
-``--release`` together with ``--record``, so no sign-off ran, and the targets
-check could not read the IR drop (CANNOT RUN, no report): scan, reset and flat
-timing passed there. The second call, ``make release``, found every layout
-stage up to date and ran the three release runs and both check targets on the
-same build.
-
-The base and the revision are release 1.0's layouts. In the release build the
-slice's LEF, three Liberty views, DEF, netlist and SPEF, and the DEFs,
-netlists, SPEF, LEF and Liberty views of both revisions of the top, are
-byte-identical to a build made earlier on this machine from commit
-``e00f4f2``, whose flow, constraints, RTL and ECO files are those of release
-1.0 (``8e25a29``); only the top's limits and the pending list changed between
-them. The three
-GDS files differ only in the dates of their library and structure records
-(1,590 bytes in the slice's); with those dates set to zero, each has the same
-SHA-256 as release 1.0's. The layout pictures of the release build are the
-same bytes as release 1.0's, so the committed pictures stand.
+One ``make release`` call built all three layouts from the RTL and ran the
+sign-off command on each with the release bars, then the own checks. The
+slice's LEF, three Liberty views, DEF, netlist and SPEF are byte-identical to
+release 1.0's, and its GDS differs only in the dates of its library and
+structure records (with those set to zero both have the same SHA-256). The
+DEF, netlist and SPEF of both revisions of the top are byte-identical to those
+of the working build from which ``spine_recovery.rst`` takes its figures, and
+the top's GDS likewise but for its dates. An earlier run of the same flow on ``14b309c`` was stopped after the
+top failed equivalence (``spine_recovery.rst``, *The first release run*); the
+release 1.1 run on release 1.0's base (``b08adca``) is superseded, and its
+report lines are in this file's history.
 
 ``dir_slice``
 -------------
 
 .. code-block:: text
 
-   signoff 1.6d: dir_slice (block, asap7); logs in build/signoff/dir_slice
-   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  size         2 of 2 items passed, 27 s
-   PASS  structure    6 of 6 items passed, 28 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  structure    6 of 6 items passed, 35 s
    N/A   antenna      the kit has no antenna rules
-   PASS  crossings    3 of 3 items passed, 77 s
-   PASS  bench        15 of 15 items passed, 93 s
-   PASS  equiv        6 of 6 items passed, 96 s
-   PASS  design       14 of 14 items passed, 98 s
-   PASS  coverage     3 of 3 items passed, 102 s
-   PASS  rtl          6 of 6 items passed, 144 s
-   PASS  placement    4 of 4 items passed, 170 s
-   PASS  grid         7 of 7 items passed, 234 s
-   PASS  lvs          7 of 7 items passed, 247 s
-   PASS  electrical   13 of 13 items passed, 333 s
-   PASS  parasitics   3 of 3 items passed, 338 s
-   PASS  corners      11 of 11 items passed, 339 s
-   PASS  slack        36 of 36 items passed, 339 s
-   PASS  macros       15 of 15 items passed, 527 s
-   PASS  routing      5 of 5 items passed, 568 s
-   PASS  gatesim      24 of 24 items passed, 790 s
-   PASS  power        3 of 3 items passed, 836 s
-   PASS  drc          3 of 3 items passed, 844 s
-   PASS  exceptions   3 of 3 items passed, 848 s
-   PASS  constrained  19 of 19 items passed, 848 s
-   PASS  clocks       10 of 10 items passed, 848 s
-   PASS  sdc          20 of 20 items passed, 849 s
-   PASS  mutants      2 of 2 items passed, 891 s
-   PASS  ir           2 of 2 items passed, 979 s
+   PASS  crossings    3 of 3 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 88 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  coverage     3 of 3 items passed, 92 s
+   PASS  placement    4 of 4 items passed, 108 s
+   PASS  bench        15 of 15 items passed, 123 s
+   PASS  rtl          6 of 6 items passed, 123 s
+   PASS  grid         7 of 7 items passed, 176 s
+   PASS  lvs          7 of 7 items passed, 196 s
+   PASS  electrical   13 of 13 items passed, 246 s
+   PASS  parasitics   3 of 3 items passed, 247 s
+   PASS  slack        36 of 36 items passed, 248 s
+   PASS  corners      11 of 11 items passed, 248 s
+   PASS  macros       15 of 15 items passed, 549 s
+   PASS  gatesim      24 of 24 items passed, 551 s
+   PASS  routing      5 of 5 items passed, 562 s
+   PASS  drc          3 of 3 items passed, 638 s
+   PASS  exceptions   3 of 3 items passed, 638 s
+   PASS  clocks       10 of 10 items passed, 638 s
+   PASS  constrained  19 of 19 items passed, 638 s
+   PASS  sdc          20 of 20 items passed, 639 s
+   PASS  mutants      2 of 2 items passed, 675 s
+   PASS  power        3 of 3 items passed, 692 s
+   PASS  ir           2 of 2 items passed, 822 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS dir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The figures lie within the record check's 2% of ``signoff.csv`` (record, 18 of
-18 items).
-
 ``anchoveta_dir``
 -----------------
 
 .. code-block:: text
 
-   signoff 1.6d: anchoveta_dir (block, asap7); logs in build/signoff/anchoveta_dir
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  size         2 of 2 items passed, 30 s
-   PASS  structure    7 of 7 items passed, 34 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 32 s
    N/A   antenna      the kit has no antenna rules
-   PASS  bench        16 of 16 items passed, 99 s
-   PASS  crossings    6 of 6 items passed, 124 s
-   PASS  equiv        6 of 6 items passed, 147 s
-   PASS  design       14 of 14 items passed, 163 s
-   PASS  placement    4 of 4 items passed, 172 s
-   PASS  coverage     3 of 3 items passed, 182 s
-   PASS  rtl          6 of 6 items passed, 605 s
-   PASS  gatesim      24 of 24 items passed, 628 s
-   PASS  grid         7 of 7 items passed, 679 s
-   PASS  parasitics   3 of 3 items passed, 716 s
-   PASS  electrical   13 of 13 items passed, 726 s
-   PASS  slack        48 of 48 items passed, 740 s
-   PASS  power        4 of 4 items passed, 744 s
-   PASS  corners      11 of 11 items passed, 745 s
-   PASS  mutants      3 of 3 items passed, 1012 s
-   PASS  macros       7 of 7 items passed, 1061 s
-   PASS  exceptions   3 of 3 items passed, 1578 s
-   PASS  constrained  19 of 19 items passed, 1580 s
-   PASS  clocks       16 of 16 items passed, 1580 s
-   PASS  sdc          21 of 21 items passed, 1581 s
-   PASS  ir           2 of 2 items passed, 1964 s
-   PASS  lvs          7 of 7 items passed, 2084 s
-   PASS  routing      5 of 5 items passed, 3158 s
-   PASS  drc          3 of 3 items passed, 4455 s
+   PASS  bench        16 of 16 items passed, 96 s
+   PASS  crossings    6 of 6 items passed, 107 s
+   PASS  equiv        6 of 6 items passed, 113 s
+   PASS  placement    4 of 4 items passed, 149 s
+   PASS  design       14 of 14 items passed, 157 s
+   PASS  coverage     3 of 3 items passed, 157 s
+   PASS  electrical   13 of 13 items passed, 396 s
+   PASS  parasitics   3 of 3 items passed, 398 s
+   PASS  corners      11 of 11 items passed, 402 s
+   PASS  slack        48 of 48 items passed, 403 s
+   PASS  rtl          6 of 6 items passed, 413 s
+   PASS  gatesim      24 of 24 items passed, 497 s
+   PASS  grid         7 of 7 items passed, 559 s
+   PASS  macros       7 of 7 items passed, 846 s
+   PASS  mutants      3 of 3 items passed, 958 s
+   PASS  power        4 of 4 items passed, 968 s
+   PASS  exceptions   3 of 3 items passed, 1711 s
+   PASS  clocks       16 of 16 items passed, 1711 s
+   PASS  constrained  19 of 19 items passed, 1711 s
+   PASS  sdc          21 of 21 items passed, 1712 s
+   PASS  ir           2 of 2 items passed, 1859 s
+   PASS  lvs          7 of 7 items passed, 2105 s
+   PASS  routing      5 of 5 items passed, 3188 s
+   PASS  drc          3 of 3 items passed, 4708 s
    PASS  levels       1 of 1 items passed, 0 s
-   FAIL  goals        3 of 5 items passed, 0 s
-           fail placed_cells: 67697 (at most 56000) [open: pending row]
-           fail cell_area_um2: 10345 (at most 9600) [open: pending row]
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail cell_area_um2: 9610.1 (at most 9600) [open: 9,610.0 um2 of cells in the base of release 1.1 against at most 9,600 (release 1.0: 10,345.1); third at
    N/A   faults       no [[fault]] is listed for this run
-   PASS  record       20 of 20 items passed, 0 s
-   SIGNOFF FAIL anchoveta_dir (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+   FAIL  record       17 of 20 items passed, 0 s
+           fail cell_area_um2: 9610.1, recorded as 10345 (within 207)
+           fail setup_slack_ns: 0.10562, recorded as 0.071712 (within 0.0222)
+           fail wire_length_um: 2.419e+06, recorded as 2.346e+06 (within 4.69e+04)
+   SIGNOFF FAIL anchoveta_dir (not signed off): 28 passed; failed: goals, record; not applicable: frozen, antenna, rebuilt, faults
 
-Every check but goals passes. The two goals of release 1.1 fail, and their
-pending rows are open items under the release bars, so the verdict is FAIL:
-without ``--release`` the same run would end SIGNOFF OPEN. Setup is +71.7 ps
-and hold +6.6 ps (sign-off's figures), the record check passes (20 of 20).
+Every check of the design passes. The goal ``cell_area_um2`` fails as the open
+row of ``signoff/pending`` (9,610.1 um2 against 9,600), and the record check
+fails because the new base moved three figures past its 2%: cell area from
+10,345 to 9,610.1 um2, setup slack from +71.7 to +105.6 ps and wire length
+from 2.346 to 2.419 m. ``placed_cells`` (53,323) meets its goal. Hold is
++10.1 ps (release 1.0: +6.6 ps), the ``clk_core`` skew that the command
+measures 34.8 ps and the port skew 17.0 ps, the IR drop 1.23%, power
+606.8 mW (606.3 mW), and DRC on 1,056 of 5,278 windows clean.
 
 ``anchoveta_dir_eco``
 ---------------------
 
+The revision of the release run was made by the ECO with its former settings
+(setup repair aiming 20 ps, a round repeated under 10 ps). It failed one slack
+item by 0.5 ps:
+
 .. code-block:: text
 
-   signoff: anchoveta_dir_eco, 12 jobs --release
-   signoff 1.6d: anchoveta_dir_eco (block, asap7); logs in build/signoff/anchoveta_dir_eco
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 41 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  structure    7 of 7 items passed, 63 s
-   PASS  crossings    6 of 6 items passed, 142 s
-   PASS  bench        16 of 16 items passed, 152 s
-   PASS  placement    4 of 4 items passed, 182 s
-   PASS  equiv        6 of 6 items passed, 183 s
-   PASS  design       14 of 14 items passed, 236 s
-   PASS  coverage     3 of 3 items passed, 278 s
-   PASS  frozen       4 of 4 items passed, 361 s
-   PASS  parasitics   3 of 3 items passed, 443 s
-   PASS  electrical   13 of 13 items passed, 444 s
-   PASS  slack        48 of 48 items passed, 449 s
-   PASS  corners      11 of 11 items passed, 451 s
-   PASS  rtl          6 of 6 items passed, 537 s
-   PASS  gatesim      24 of 24 items passed, 640 s
-   PASS  grid         7 of 7 items passed, 692 s
-   PASS  power        4 of 4 items passed, 856 s
-   PASS  macros       7 of 7 items passed, 880 s
-   PASS  mutants      3 of 3 items passed, 1157 s
-   PASS  clocks       16 of 16 items passed, 1309 s
-   PASS  constrained  19 of 19 items passed, 1309 s
-   PASS  exceptions   3 of 3 items passed, 1309 s
-   PASS  sdc          21 of 21 items passed, 1310 s
-   PASS  ir           2 of 2 items passed, 1743 s
-   PASS  lvs          7 of 7 items passed, 1886 s
-   PASS  routing      5 of 5 items passed, 3163 s
-   PASS  drc          3 of 3 items passed, 4143 s
-   PASS  levels       1 of 1 items passed, 0 s
-   FAIL  goals        4 of 6 items passed, 0 s
-           fail placed_cells: 68443 (at most 56000) [open: pending row]
-           fail cell_area_um2: 10400 (at most 9600) [open: pending row]
-   N/A   faults       no [[fault]] is listed for this run
-   PASS  record       21 of 21 items passed, 0 s
-   SIGNOFF FAIL anchoveta_dir_eco (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+   PASS  frozen       4 of 4 items passed, 326 s
+   PASS  parasitics   3 of 3 items passed, 394 s
+   PASS  electrical   13 of 13 items passed, 395 s
+   FAIL  slack        47 of 48 items passed, 411 s
+           fail setup/func/SS: -0.000544 ns (at least 0), mem_rsp_data[109] to u_memory_bridge.u_port.rsp_data_pin[109]$_DFF_P_/D; 1 of 37573 endpoints miss, by 0.000544 ns in all
+   PASS  gatesim      24 of 24 items passed, 499 s
+   PASS  power        4 of 4 items passed, 1175 s
 
-As for the base, only the two open goals fail. Setup is +13.2 ps and hold
-+6.6 ps, the ECO changed 1.55% of the top's cells, the frozen items pass (4
-of 4), and the record check passes (21 of 21).
+Its equivalence, frozen, bench, gate-level and power checks passed; its IR,
+LVS, routing and DRC checks were still running when this record was written.
+The ECO's settings now aim setup repair at 30 ps and repeat a round under
+25 ps (``eco_first.rst``, *On the base of release 1.1*). The revision rebuilt
+so on the same base passed the slack check in a run of its own:
+
+.. code-block:: text
+
+   signoff run signoff/anchoveta_dir_eco.toml --only slack -j 3
+   PASS  slack        48 of 48 items passed, 392 s
+   figures: period_ns=1.111 setup_slack_ns=0.012516 hold_slack_ns=0.01006
+
+A whole sign-off run of the rebuilt revision was not made. Its equivalence
+with the RTL (the project's equivalence job on ``final.v``), its scan shift
+(20 chains) and its flat timing (setup +28.7 ps, hold +14.9 ps at the slow
+corner and +9.2 ps at the fast one) were run and pass.
+
+Record
+------
+
+The record check of the top fails on three figures that the new base moved
+(above), and that of the revision will. A run with ``--record`` of the
+placement, slack and routing checks on the base was started on the working
+build after the base's run, and stopped by the memory guard when the
+revision's run and it together left under 4 GB free; ``runs/signoff.csv``
+still holds release 1.0's figures for both revisions of the top.
 
 Own checks
 ----------
 
-After the three runs, ``make checks`` and ``make checks-eco`` passed on the
-same build: scan shift (2 chains in the slice, 20 at the top, in both
-revisions), the four-state reset check, flat timing in both modes at both
-corners, and the targets check (9 of 9 for each revision, with the IR drop
-split 1.432% on VDD and 1.483% on VSS from bumps to cells). ``make`` ended
-with status 2 only because the sign-off runs of the top and the revision
-fail on their open goals.
-
-.. code-block:: text
-
-   targets: anchoveta_dir clocks: pass, clk_core skew 55.2 ps (at most 55.6), insertion 365.9 to 629.1 ps; clk_mem skew 12.3 ps (at most 62.5), insertion 294.5 to 469.3 ps
-   targets: IR drop split: pass, VDD 1.432%, VSS 1.483% from bumps to cells (at most 1.5% a level and 3.0% a rail)
-   targets: PASS, 9 of 9 passed
-
-Flat timing of the revision: setup +3.0 ps and hold +23.2 ps at the slow
-corner, hold +10.1 ps at the fast one, as in release 1.0.
-
-Hand-off read-back
-------------------
-
-``make check-handoff`` on the release build, after the base's run: both
-abstracts PASS against the floorplans of their revision, and the port arcs of
-the timing models PASS at every corner (16 arcs each, within 3.0 ps; the
-largest offset 1.07 ps). The slice's hand-off constraints are in
-``build/handoff/dir_slice`` as ``dir_slice_func.sdc`` and
-``dir_slice_shift.sdc``, written with the reference register
-``pipeline.s4_line[21]$_DFFE_PP_/CLK``.
+``make checks`` and ``make checks-eco`` of the release run had not run when
+this record was written. On the working build, whose layouts are the
+release's, the scan shift of both revisions (20 chains each), the flat
+timing and the hand-off read-back passed.

@@ -5,7 +5,7 @@ Release 1.1 was to bring the routed top under two new goals, at most 56,000
 placed cells and 9,600 um2 of cell area (release 1.0: 67,697 cells and
 10,345.1 um2), and to restore the ``clk_core`` skew margin. The base of
 release 1.1 (``93679f7``) holds 53,323 placed cells and 9,610 um2, and its
-revision by the unchanged ECO 54,286 cells and 9,681 um2. The cell goal is
+revision by the same ECO script 54,286 cells and 9,681 um2. The cell goal is
 met in both revisions, the area goal is missed by 0.1% and 0.8% and stays in
 ``signoff/pending``. This record gives the three attempts, the trials that
 decided the base, and the state of each part of the work. The first
@@ -203,7 +203,11 @@ off slice 1 there. The window held 732 cells (39%) against 575 (26%) in
 release 1.0. At 0.24 it holds 498 (24%), and the ECO routes clean: on the
 base of ``93679f7`` it adds 963 cells, resizes 129 and moves 185, 2.35% of
 the top's cells, changes no clock cell, and ends at setup +5.4 ps and hold
-+10.6 ps in the flow's report. The ECO script was not changed.
++10.6 ps in the flow's report. Its sign-off in the release run then missed
+setup by 0.5 ps on a memory response input, so the ECO's settings aim higher
+now (30 ps, a round under 25 ps repairing again), for the cause in the ECO's
+record (*Late change by ECO*, *On the base of release 1.1*); the script is
+the same, and the revision so rebuilt ends at +28.9 ps in the flow's report.
 
 The first release run
 ~~~~~~~~~~~~~~~~~~~~~
@@ -279,13 +283,13 @@ timing on that layout.
      - +86.0 ps, +10.6 ps
    * - flow's final setup and hold, revision
      - not read
-     - +5.4 ps, +10.6 ps
+     - +28.9 ps, +10.6 ps (the ECO's new settings)
    * - flat timing, base (slow setup, slow hold, fast hold)
      - +33.3, +21.8, +10.1 ps
      - +33.3, +15.9, +10.1 ps
    * - flat timing, revision (slow setup, slow hold, fast hold)
      - +3.0, +23.2, +10.1 ps
-     - +5.2, +14.9, +9.2 ps
+     - +28.7, +14.9, +9.2 ps
    * - ``clk_core`` skew over every sink, slow and fast
      - 55.2 ps, 37.7 ps
      - 48.7 ps, 32.4 ps
@@ -322,8 +326,9 @@ path inside the slices). The top's own worst setup rose from +50.7 to
 +86.0 ps in the flow's report. The spine's chains now run one stage per
 column on the middle of the spine, with 7,460 repeaters on 875 trees from the
 top into the slices (8.5 a tree) against 11.7 a tree in release 1.0. In the
-revision the worst setup is the link outputs again (+5.4 ps in the flow's
-report).
+revision the worst setup at sign-off is a memory response input from the
+south edge, +12.5 ps against +13.2 ps in release 1.0 (``mem_rsp_data[66]``
+then, ``mem_rsp_data[109]`` now), 0.7 ps less.
 
 Flat hold lost 5.9 ps at the slow corner. The worst slow end is an input
 port path, ``core1_req_data[21]`` to ``u_ingress1.port_flit[21]``, through two
@@ -389,10 +394,12 @@ State of the work
      - Met in measurement at both corners (48.7 ps slow, 32.4 ps fast, aim
        52.8 ps), but not by a balance step of the project's own (above).
    * - the revision
-     - Made by the unchanged ECO on the new base: 2.35% of the cells changed,
-       clock tree unchanged.
+     - Made by the same ECO script on the new base, with a higher setup aim
+       in its settings: 2.35% of the cells changed, clock tree unchanged.
    * - timing against release 1.0
-     - Setup no worse at every level and flat. Flat hold of the base is the
+     - Setup no worse at every level and flat, but for the revision's
+       sign-off setup (+12.5 ps against +13.2 ps, a memory response input).
+       Flat hold of the base is the
        same at the fast corner and 5.9 ps lower at the slow one; that of the
        revision 0.9 ps and 8.3 ps lower. Each loss is a core link input path
        into a register late in the top's wider clock window (above).

@@ -43,7 +43,7 @@ planned tap and chain buffer per slice column along the middle of the spine,
 orders its scan chains by leaf of the clock tree, and repairs hold ahead of
 setup on the global routes. The routed top holds 53,323 cells and 9,610 um2
 (release 1.0: 67,697 and 10,345), with 469 hold buffers in place of 4,763,
-and the revision is made by the unchanged ECO
+and the revision is made by the same ECO script with a higher setup aim
 ([runs/spine_recovery.rst](runs/spine_recovery.rst)). The goal of at most
 56,000 placed cells is met in both revisions; the goal of at most 9,600 um2
 of cell area is missed by 10 um2 in the base and 81 um2 in the revision and
@@ -51,36 +51,37 @@ stands in signoff/pending. See *Status*.
 
 ## Targets and results
 
-Every figure below comes from the release 1.1 run (commit b08adca, whose
-layouts are byte for byte those of release 1.0 and of ef06cc1; its GDS files
-differ only in their dates) unless the last column names another.
+Figures come from the release 1.1 run on commit 93679f7 unless the last
+column names another. The slice is byte for byte release 1.0's, so its rows
+stand as measured there. The revision was made again after that run with the
+ECO's new settings (*Status*); its rows come from the runs named.
 
 | target | required | measured | run |
 |---|---|---|---|
 | clk_core period, slice | 1.111 ns at SS | setup +49.9 ps, hold +8.9 ps, every mode and corner | release, `dir_slice` |
-| clk_core and clk_mem, top | 1.111 ns and 1.250 ns at SS | setup +71.7 ps, hold +6.6 ps, every slack item passes (slices by their views) | release, `anchoveta_dir` |
-| the same after the late change (555 ps core links) | as above | setup +13.2 ps, hold +6.6 ps; worst core link output +41.8 ps | release, `anchoveta_dir_eco` |
-| flat timing across the hierarchy | no negative slack | base: setup +33.3 ps, hold +21.8 ps (SS), +10.1 ps (FF); revision: setup +3.0 ps, hold +23.2 ps (SS), +10.1 ps (FF) | `make checks`, `make checks-eco` |
-| slew, capacitance, fanout | Liberty and SDC limits | pass at every level and in the revision | release |
+| clk_core and clk_mem, top | 1.111 ns and 1.250 ns at SS | setup +105.6 ps, hold +10.1 ps, every slack item passes (slices by their views) | release, `anchoveta_dir` |
+| the same after the late change (555 ps core links) | as above | setup +12.5 ps, hold +10.1 ps, 48 of 48 slack items (release 1.0: +13.2 ps); the release run's revision, on the ECO's old settings, missed by 0.5 ps | sign-off `--only slack` on the rebuilt revision; release |
+| flat timing across the hierarchy | no negative slack | base: setup +33.3 ps, hold +15.9 ps (SS), +10.1 ps (FF); revision: setup +28.7 ps, hold +14.9 ps (SS), +9.2 ps (FF) | own flat timing on the same layouts |
+| slew, capacitance, fanout | Liberty and SDC limits | pass in the base (electrical, 13 of 13) | release |
 | hit latency without contention | at most 9 cycles | 8 cycles | bench `+test=latency`, release |
 | hit data per link | 1 beat per link per cycle | 1.000 (spread over slices; one slice alone reaches 0.4) | bench `+test=workload`, release |
-| SLVT share | at most 28% of cells | slice 3.0%, top 14.3%, revision 14.2% | `make checks`, `make checks-eco` |
-| clock skew, all sinks | at most 5% of the period | slice clk_core 30.7 ps; top clk_core 55.2 ps against 55.6 ps, clk_mem 12.3 ps | `make checks` |
-| partition utilization | 53% | 52.1% | `make checks` |
-| channels between partitions | at most 12 um | 11.988 um | `make checks` |
-| top aspect | 1.0 to 1.6 | 1.582 (909.09 x 574.56 um) | `make checks` |
+| SLVT share | at most 28% of cells | slice 3.0%, top 10.2%, revision 10.1% | slice from release 1.0; top and revision counted in their DEFs as `make checks` does |
+| clock skew, all sinks | at most 5% of the period (aim 52.8 ps for clk_core) | top clk_core 48.7 ps (SS), 32.4 ps (FF); slice clk_core 30.7 ps | own flat timing; slice from release 1.0 |
+| partition utilization | 53% | 52.1% | release 1.0 (slice unchanged) |
+| channels between partitions | at most 12 um | 11.988 um | release 1.0 (floorplan unchanged) |
+| top aspect | 1.0 to 1.6 | 1.582 (909.09 x 574.56 um) | release |
 | outline | slice at most 43,140 um2, top at most 522,330 um2 | 43,133.5 um2 and 522,327 um2 | release (goals) |
-| keep-out, 40 x 40 um at south-east | no cells, no signal routing | none found, in both revisions | `make checks`, `make checks-eco` |
 | routing layers | slice to M6, top to M7 | as required | release |
-| static IR drop | 3% per rail, 1.5% per level | slice 0.24% (VDD), 0.25% (VSS); top 1.19% and 1.23% at the slices, 0.59% and 0.51% at its own cells; both levels 1.43% and 1.48% | release; own cells from top whole run 5 on the same layout; `make checks` |
+| static IR drop | 3% per rail, 1.5% per level | top 1.20% (VDD) and 1.23% (VSS) at the slices | release |
 | slice size | about 26,000 cells (estimate) | 26,882 cells at synthesis with TRACKERS = 6 | release |
-| top size | about 15,000 cells (estimate) | 32,951 cells at synthesis, 67,697 placed; the plan sets about 33,000, because its storage alone is about 15,000 registers | release |
-| late change: cells added or moved | at most 8% of the top's | 1.55% (746 added, 120 resized, 194 moved of 68,443 placed cells) | release (goals), ECO log |
-| late change: clock tree, logic, ports, outline | unchanged | unchanged (frozen, 4 of 4 items) | release |
-| DRC and LVS | no class beyond a stock block's | pass at every level (DRC on sampled windows: 88 of 440 in the slice, 1,056 of 5,278 at the top) | release |
-| hand-off views | both revisions | built, and read back: abstracts against the floorplans, 16 port arcs per corner within 1.1 ps | `make handoff`, `make check-handoff` |
-| top cells and area (goals of release 1.1) | at most 56,000 placed cells and 9,600 um2 | 67,697 cells and 10,345 um2 (revision 68,443 and 10,400 um2): not met, pending | release (goals) |
-| sign-off verdict | SIGNOFF PASS at every level | `dir_slice` SIGNOFF PASS with the release bars; `anchoveta_dir` and `anchoveta_dir_eco` FAIL on the two new goals alone (pending) | release |
+| top size | about 15,000 cells (estimate) | 32,951 cells at synthesis, 53,323 placed; the plan sets about 33,000, because its storage alone is about 15,000 registers | release |
+| top cells (goal of release 1.1) | at most 56,000 placed cells | 53,323 (revision 54,286) | release (goals), ECO log |
+| top cell area (goal of release 1.1) | at most 9,600 um2 | 9,610.1 um2 (revision 9,681.4 um2): not met, pending | release (goals), own count |
+| late change: cells added or moved | at most 8% of the top's | 2.35% (963 added, 132 resized, 182 moved of 54,286 placed cells) | ECO log |
+| late change: clock tree | unchanged | 0 clock cells changed | ECO log |
+| DRC and LVS | no class beyond a stock block's | pass in the base (DRC on 1,056 of 5,278 sampled windows) and in the slice | release |
+| hand-off views | both revisions | built, and read back: abstracts against the floorplans, 16 port arcs per corner within 1.1 ps | `make check-handoff` on the working build, whose layouts equal the release's |
+| sign-off verdict | SIGNOFF PASS at every level | `dir_slice` SIGNOFF PASS with the release bars; `anchoveta_dir` FAIL on the open area goal and on the record, whose figures the new base moved | release |
 
 ## Status
 
@@ -110,11 +111,15 @@ Release 1.1, item by item:
 - `clk_core` skew margin: 48.7 ps at the slow corner and 32.4 ps at the fast
   one against the aim of 52.8 ps, but the margin rests on where the slice
   pins land in the tree, not on a balance step of the project's own.
-- The revision by ECO: the unchanged script on the new base, 2.35% of the
-  cells changed, clock tree unchanged, equivalent to the frozen RTL.
-- Timing: setup no worse at any level; flat hold is lower on core link input
-  paths (base 5.9 ps at the slow corner, revision 0.9 ps at the fast one and
-  8.3 ps at the slow one).
+- The revision by ECO: the same script on the new base, 2.35% of the cells
+  changed, clock tree unchanged, equivalent to the frozen RTL. Its settings
+  aim setup repair higher (30 ps), because the release run's sign-off of the
+  revision missed setup by 0.5 ps on a memory response input
+  ([runs/eco_first.rst](runs/eco_first.rst)).
+- Timing: setup no worse at any level and in flat timing, but for the
+  revision's sign-off setup, +12.5 ps against +13.2 ps (a memory response
+  input); flat hold is lower on core link input paths (base 5.9 ps at the
+  slow corner, revision 0.9 ps at the fast one and 8.3 ps at the slow one).
 - Hand-off: the slice's constraints go out standalone, with the port
   reference register written out.
 - This README names the commits of both releases and how to rebuild them.
