@@ -33,7 +33,12 @@ report lines of each level.
 
 Release 1.1 is commit 93679f7. Rebuild it the same way, from a clean clone
 of that commit with an empty `build/`, by `make release`
-([runs/release_1_1.rst](runs/release_1_1.rst)).
+([runs/release_1_1.rst](runs/release_1_1.rst)). In that run the slice passed,
+the top failed only its open area goal and the record check, whose figures
+the new base moved, and the revision missed setup by 0.5 ps. Commit 1dd5f55
+then aimed the ECO's setup repair higher; the revision rebuilt so passes the
+slack check, but no whole release run has been made on it yet, and the record
+(`runs/signoff.csv`) still holds release 1.0's figures.
 
 Release 1.1 recovers the top's spine repeaters and keeps the slice as
 released: its layout, LEF, Liberty views and GDS are byte-identical to
