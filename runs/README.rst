@@ -379,8 +379,8 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - ``93679f7``
      - ``make release`` on a clean clone: ``dir_slice`` SIGNOFF PASS,
        ``anchoveta_dir`` SIGNOFF FAIL on the open area goal and the record
-       only, ``anchoveta_dir_eco`` failed slack by 0.5 ps (its other checks
-       still running when recorded)
+       only, ``anchoveta_dir_eco`` failed slack by 0.5 ps and passed IR, LVS
+       and routing (DRC still running when recorded)
      - +49.9 slice, +105.6 top, -0.5 revision
      - -0.5 (revision)
      - +8.9 slice, +10.1 top

@@ -134,8 +134,17 @@ item by 0.5 ps:
    PASS  gatesim      24 of 24 items passed, 499 s
    PASS  power        4 of 4 items passed, 1175 s
 
-Its equivalence, frozen, bench, gate-level and power checks passed; its IR,
-LVS, routing and DRC checks were still running when this record was written.
+Its equivalence, frozen, bench, gate-level, power, IR, LVS and routing checks
+passed:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2181 s
+   PASS  lvs          7 of 7 items passed, 2310 s
+   PASS  routing      5 of 5 items passed, 3311 s
+
+Its DRC check, and after it the goals and record checks and the release run's
+own checks, were still running when this record was written.
 The ECO's settings now aim setup repair at 30 ps and repeat a round under
 25 ps (``eco_first.rst``, *On the base of release 1.1*). The revision rebuilt
 so on the same base passed the slack check in a run of its own:
