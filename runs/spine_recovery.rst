@@ -153,6 +153,48 @@ The trials whose setup repair was taken back ended with a hold miss of up to
 it withdrew every change. Repairing hold first on the global routes removed
 that, and the base keeps it.
 
+Area recovery on the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the release run of ``93679f7``, the base's own global-route stage was
+run again from its clock-tree database with one more step after its last hold
+repair, then ``repair_design`` and hold repair again, to see whether the
+setup slack in hand buys the 10 um2. Figures are the stage's own report, as
+in the table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step added
+     - cells
+     - area (um2)
+     - setup (ps)
+   * - none (the base, release run)
+     - 53,320
+     - 9,610
+     - +60.4
+   * - ``repair_timing -recover_power 100 -skip_vt_swap``
+     - 53,291
+     - 9,607
+     - +48.1
+   * - the same with ``-setup_margin 50``
+     - 53,321
+     - 9,610
+     - +61.4
+   * - setup repair at 50 ps under ``set_opt_config -spend_slack 1 -keep_sizing_vt 1``
+     - 53,393
+     - 9,881
+     - +81.3
+   * - setup repair at 50 ps under ``set_opt_config -spend_slack 1``, routed
+     - 53,346
+     - 9,754
+     - +103.1 (final)
+
+Power recovery gave back 3 um2 for 12 ps of setup, and with a margin of 50 ps
+it changed nothing, so the slack in hand does not buy the 10 um2. In the
+routed trial, spending slack upsized 4,287 cells and swapped 3,242 to another
+threshold voltage, for power, and added area. None of these is in the flow.
+
 Where the hold buffers stood
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
