@@ -374,7 +374,7 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - 0 (router)
      - 53,317 cells, 9,637 um2
      - spine_recovery.rst
-   * - release 1.1
+   * - release 1.1, run on the ECO's former settings, superseded
      - all three
      - ``93679f7``
      - ``make release`` on a clean clone: ``dir_slice`` SIGNOFF PASS,
@@ -400,3 +400,39 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - 0 (router)
      - 54,286 cells, 9,681.4 um2
      - eco_first.rst
+   * - record renewed for the new base
+     - ``anchoveta_dir``, ``anchoveta_dir_eco``
+     - working tree of ``b9cb980`` (layouts equal ``c9f7e70``'s)
+     - sign-off ``--only`` with ``--record``: placement, slack, routing;
+       frozen and goals for the revision
+     - +105.6 top, +12.5 revision
+     - 0
+     - +10.1
+     - 0
+     - 0 (router)
+     - 9,610.1 and 9,681.5 um2
+     - release_1_1.rst
+   * - area recovery probe
+     - ``anchoveta_dir``
+     - trial global-route stage on the base of ``b9cb980``
+     - global route with power recovery or slack spending added
+     - +48.1 to +81.3 (global routes)
+     - 0
+     - not read
+     - not read
+     - one variant routed, 0 (router)
+     - 53,291 to 53,393 cells, 9,607 to 9,881 um2
+     - spine_recovery.rst
+   * - release 1.1
+     - all three
+     - ``c9f7e70``
+     - ``make release`` on a clean clone: ``dir_slice`` SIGNOFF PASS,
+       ``anchoveta_dir`` and ``anchoveta_dir_eco`` SIGNOFF FAIL on the open
+       area goal alone; ``make checks`` and ``make checks-eco`` pass
+     - +49.9 slice, +105.6 top, +12.5 revision
+     - 0
+     - +8.9 slice, +10.1 top and revision
+     - 0
+     - 0 (router), DRC clean on sampled windows
+     - 53,323 cells, 9,610.1 um2; revision 54,286, 9,681.5 um2
+     - release_1_1.rst

@@ -31,14 +31,12 @@ report lines of each level.
 
 ### Release 1.1
 
-Release 1.1 is commit 93679f7. Rebuild it the same way, from a clean clone
+Release 1.1 is commit c9f7e70. Rebuild it the same way, from a clean clone
 of that commit with an empty `build/`, by `make release`
-([runs/release_1_1.rst](runs/release_1_1.rst)). In that run the slice passed,
-the top failed only its open area goal and the record check, whose figures
-the new base moved, and the revision missed setup by 0.5 ps. Commit 1dd5f55
-then aimed the ECO's setup repair higher; the revision rebuilt so passes the
-slack check, but no whole release run has been made on it yet, and the record
-(`runs/signoff.csv`) still holds release 1.0's figures.
+([runs/release_1_1.rst](runs/release_1_1.rst)). In that run `dir_slice`
+ended SIGNOFF PASS, and both revisions of the top passed every check but the
+goal of at most 9,600 um2 of cell area, which stands open in signoff/pending,
+so they are not signed off. `make checks` and `make checks-eco` passed.
 
 Release 1.1 recovers the top's spine repeaters and keeps the slice as
 released: its layout, LEF, Liberty views and GDS are byte-identical to
@@ -56,37 +54,36 @@ stands in signoff/pending. See *Status*.
 
 ## Targets and results
 
-Figures come from the release 1.1 run on commit 93679f7 unless the last
+Figures come from the release 1.1 run on commit c9f7e70 unless the last
 column names another. The slice is byte for byte release 1.0's, so its rows
-stand as measured there. The revision was made again after that run with the
-ECO's new settings (*Status*); its rows come from the runs named.
+stand as measured there.
 
 | target | required | measured | run |
 |---|---|---|---|
 | clk_core period, slice | 1.111 ns at SS | setup +49.9 ps, hold +8.9 ps, every mode and corner | release, `dir_slice` |
 | clk_core and clk_mem, top | 1.111 ns and 1.250 ns at SS | setup +105.6 ps, hold +10.1 ps, every slack item passes (slices by their views) | release, `anchoveta_dir` |
-| the same after the late change (555 ps core links) | as above | setup +12.5 ps, hold +10.1 ps, 48 of 48 slack items (release 1.0: +13.2 ps); the release run's revision, on the ECO's old settings, missed by 0.5 ps | sign-off `--only slack` on the rebuilt revision; release |
-| flat timing across the hierarchy | no negative slack | base: setup +33.3 ps, hold +15.9 ps (SS), +10.1 ps (FF); revision: setup +28.7 ps, hold +14.9 ps (SS), +9.2 ps (FF) | own flat timing on the same layouts |
+| the same after the late change (555 ps core links) | as above | setup +12.5 ps, hold +10.1 ps, 48 of 48 slack items (release 1.0: +13.2 ps) | release, `anchoveta_dir_eco` |
+| flat timing across the hierarchy | no negative slack | base: setup +33.3 ps, hold +15.9 ps (SS), +10.1 ps (FF); revision: setup +28.7 ps, hold +14.9 ps (SS), +9.2 ps (FF) | own flat timing (`make checks`, `make checks-eco`), release |
 | slew, capacitance, fanout | Liberty and SDC limits | pass in the base (electrical, 13 of 13) | release |
 | hit latency without contention | at most 9 cycles | 8 cycles | bench `+test=latency`, release |
 | hit data per link | 1 beat per link per cycle | 1.000 (spread over slices; one slice alone reaches 0.4) | bench `+test=workload`, release |
 | SLVT share | at most 28% of cells | slice 3.0%, top 10.2%, revision 10.1% | slice from release 1.0; top and revision counted in their DEFs as `make checks` does |
-| clock skew, all sinks | at most 5% of the period (aim 52.8 ps for clk_core) | top clk_core 48.7 ps (SS), 32.4 ps (FF); slice clk_core 30.7 ps | own flat timing; slice from release 1.0 |
+| clock skew, all sinks | at most 5% of the period (aim 52.8 ps for clk_core) | top clk_core 48.7 ps (SS), 32.4 ps (FF); slice clk_core 30.7 ps | own flat timing (`make checks`), release |
 | partition utilization | 53% | 52.1% | release 1.0 (slice unchanged) |
 | channels between partitions | at most 12 um | 11.988 um | release 1.0 (floorplan unchanged) |
 | top aspect | 1.0 to 1.6 | 1.582 (909.09 x 574.56 um) | release |
 | outline | slice at most 43,140 um2, top at most 522,330 um2 | 43,133.5 um2 and 522,327 um2 | release (goals) |
 | routing layers | slice to M6, top to M7 | as required | release |
-| static IR drop | 3% per rail, 1.5% per level | top 1.20% (VDD) and 1.23% (VSS) at the slices | release |
+| static IR drop | 3% per rail, 1.5% per level | top 1.20% (VDD) and 1.23% (VSS) at the slices; 1.43% and 1.48% from bumps to cells | release (ir, `make checks`) |
 | slice size | about 26,000 cells (estimate) | 26,882 cells at synthesis with TRACKERS = 6 | release |
 | top size | about 15,000 cells (estimate) | 32,951 cells at synthesis, 53,323 placed; the plan sets about 33,000, because its storage alone is about 15,000 registers | release |
-| top cells (goal of release 1.1) | at most 56,000 placed cells | 53,323 (revision 54,286) | release (goals), ECO log |
-| top cell area (goal of release 1.1) | at most 9,600 um2 | 9,610.1 um2 (revision 9,681.4 um2): not met, pending | release (goals), own count |
-| late change: cells added or moved | at most 8% of the top's | 2.35% (963 added, 132 resized, 182 moved of 54,286 placed cells) | ECO log |
-| late change: clock tree | unchanged | 0 clock cells changed | ECO log |
-| DRC and LVS | no class beyond a stock block's | pass in the base (DRC on 1,056 of 5,278 sampled windows) and in the slice | release |
-| hand-off views | both revisions | built, and read back: abstracts against the floorplans, 16 port arcs per corner within 1.1 ps | `make check-handoff` on the working build, whose layouts equal the release's |
-| sign-off verdict | SIGNOFF PASS at every level | `dir_slice` SIGNOFF PASS with the release bars; `anchoveta_dir` FAIL on the open area goal and on the record, whose figures the new base moved | release |
+| top cells (goal of release 1.1) | at most 56,000 placed cells | 53,323 (revision 54,286) | release (goals) |
+| top cell area (goal of release 1.1) | at most 9,600 um2 | 9,610.1 um2 (revision 9,681.5 um2): not met, pending | release (goals) |
+| late change: cells added or moved | at most 8% of the top's | 2.35% (963 added and 314 moved of 54,286 placed cells; 132 resized) | release (frozen, goals) |
+| late change: clock tree | unchanged | 0 clock cells changed (1,836 held) | release (frozen), ECO log |
+| DRC and LVS | no class beyond a stock block's | pass in both revisions of the top (DRC on 1,056 of 5,278 sampled windows) and in the slice | release |
+| hand-off views | both revisions | built, and read back: abstracts against the floorplans, 16 port arcs per corner within the 3.0 ps bound | `make check-handoff` in the release build |
+| sign-off verdict | SIGNOFF PASS at every level | `dir_slice` SIGNOFF PASS with the release bars; `anchoveta_dir` and `anchoveta_dir_eco` FAIL on the open area goal alone | release |
 
 ## Status
 
@@ -118,8 +115,8 @@ Release 1.1, item by item:
   pins land in the tree, not on a balance step of the project's own.
 - The revision by ECO: the same script on the new base, 2.35% of the cells
   changed, clock tree unchanged, equivalent to the frozen RTL. Its settings
-  aim setup repair higher (30 ps), because the release run's sign-off of the
-  revision missed setup by 0.5 ps on a memory response input
+  aim setup repair higher (30 ps), because the run on 93679f7 with the former
+  settings missed setup by 0.5 ps on a memory response input
   ([runs/eco_first.rst](runs/eco_first.rst)).
 - Timing: setup no worse at any level and in flat timing, but for the
   revision's sign-off setup, +12.5 ps against +13.2 ps (a memory response
