@@ -4,8 +4,8 @@ Spine repeater recovery, release 1.1
 Release 1.1 was to bring the routed top under two new goals, at most 56,000
 placed cells and 9,600 um2 of cell area (release 1.0: 67,697 cells and
 10,345.1 um2), and to restore the ``clk_core`` skew margin. The base of
-release 1.1 (``c9f7e70``, layouts as ``93679f7``) holds 53,323 placed cells and 9,610 um2, and its
-revision by the same ECO script 54,286 cells and 9,681 um2. The cell goal is
+release 1.1 (``c9f7e70``, layouts as ``93679f7``) holds 53,323 placed cells
+and 9,610 um2, and its revision by the same ECO script 54,286 cells and 9,681 um2. The cell goal is
 met in both revisions, the area goal is missed by 0.1% and 0.8% and stays in
 ``signoff/pending``. This record gives the three attempts, the trials that
 decided the base, and the state of each part of the work. The first
