@@ -1,5 +1,5 @@
 # Cluster top after the floorplan revision, made by ECO
-include = ["signoff/anchoveta_dir.limits.toml", "signoff/anchoveta_dir.bumps.toml"]
+include = ["signoff/anchoveta_dir_eco.limits.toml", "signoff/anchoveta_dir.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -97,13 +97,6 @@ to_ns = "workload_window_end_ns"
 [[mutants.keep]]
 module = "clock_gate"
 reason = "the wrapper only instantiates the kit's clock-gate cell, whose latch and gate are not the project's logic"
-
-# Core links after the floorplan revision, which lengthens the mesh links
-[[timing.port]]
-name = ["core0_*", "core1_*"]
-modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
 
 # Cells that the change may add or move, as a share of the top's
 [[goal]]
