@@ -218,6 +218,13 @@ module dir_slice
   logic         pop1;
   logic [1:0]   queue_beat;
 
+  // Mark the requests queued when a range purge starts
+  logic purge_mark;
+  logic head0_early;
+  logic head1_early;
+
+  assign purge_mark = walk_start_q && !walk_resize_q;
+
   slice_ingress ingress0 (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
@@ -237,7 +244,9 @@ module dir_slice
     .head_addr   (head0_addr),
     .beat        (queue_beat),
     .beat_data   (beat0_data),
-    .pop         (pop0)
+    .pop         (pop0),
+    .mark        (purge_mark),
+    .head_early  (head0_early)
   );
 
   slice_ingress ingress1 (
@@ -259,7 +268,9 @@ module dir_slice
     .head_addr   (head1_addr),
     .beat        (queue_beat),
     .beat_data   (beat1_data),
-    .pop         (pop1)
+    .pop         (pop1),
+    .mark        (purge_mark),
+    .head_early  (head1_early)
   );
 
   // Walk the directory
@@ -299,6 +310,7 @@ module dir_slice
     .outcome_held         (walk_held),
     .outcome_sleep        (walk_sleep),
     .wake                 (wake),
+    .early_pending        (head0_early || head1_early),
     .back_invalidate_busy (back_invalidate_busy),
     .walk_done            (walk_done)
   );
@@ -422,6 +434,7 @@ module dir_slice
     .clear_active           (clear_active),
     .clear_row              (clear_row),
     .head0_valid            (head0_valid),
+    .head0_early            (head0_early),
     .head0_opcode           (head0_opcode),
     .head0_core             (head0_core),
     .head0_tag              (head0_tag),
@@ -429,6 +442,7 @@ module dir_slice
     .beat0_data             (beat0_data),
     .pop0                   (pop0),
     .head1_valid            (head1_valid),
+    .head1_early            (head1_early),
     .head1_opcode           (head1_opcode),
     .head1_core             (head1_core),
     .head1_tag              (head1_tag),

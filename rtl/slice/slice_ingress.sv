@@ -27,7 +27,12 @@ module slice_ingress (
   output logic [127:0] beat_data,
 
   // Retire the head packet
-  input  logic         pop
+  input  logic         pop,
+
+  // Range purge: count the flits queued when it starts, and report while any
+  // of them is still in the queue
+  input  logic         mark,
+  output logic         head_early
 );
 
   localparam int DEPTH = 4;
@@ -46,6 +51,8 @@ module slice_ingress (
   logic                    head_writeback;
   logic [2:0]              pop_count;
   logic [POINTER_BITS-1:0] beat_pointer;
+  logic [POINTER_BITS:0]   count_next;
+  logic [POINTER_BITS:0]   early;
 
   // Store flits, one clock gate per entry
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
@@ -95,6 +102,8 @@ module slice_ingress (
   // Advance pointers
   assign pop_count = !pop ? 3'd0 : head_writeback ? 3'd4 : 3'd1;
 
+  assign count_next = count + (POINTER_BITS + 1)'(in_valid) - (POINTER_BITS + 1)'(pop_count);
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       head <= '0;
@@ -104,9 +113,31 @@ module slice_ingress (
     else begin
       head <= head + POINTER_BITS'(pop_count);
       tail <= tail + POINTER_BITS'(in_valid);
-      count <= count + (POINTER_BITS + 1)'(in_valid) - (POINTER_BITS + 1)'(pop_count);
+      count <= count_next;
     end
   end
+
+  // The flits in the queue and in the input register when a range purge
+  // starts were checked against the old range table. They leave in order, so
+  // a count of them falls to zero when the last one is taken. A writeback
+  // whose later flits were still on their way counts only its flits that had
+  // arrived, so the count stops at zero.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      early <= '0;
+    end
+    else if (mark) begin
+      early <= count_next;
+    end
+    else if (early > (POINTER_BITS + 1)'(pop_count)) begin
+      early <= early - (POINTER_BITS + 1)'(pop_count);
+    end
+    else begin
+      early <= '0;
+    end
+  end
+
+  assign head_early = mark || (early != '0);
 
   // Return credits, the full depth once ready, one a cycle
   assign owed_total = 4'(owed) + 4'(pop_count) + ((ready && !granted) ? 4'(DEPTH) : 4'd0);

@@ -17,6 +17,7 @@ module slice_pipeline
 
   // Link heads
   input  logic           head0_valid,
+  input  logic           head0_early,
   input  logic [2:0]     head0_opcode,
   input  logic [3:0]     head0_core,
   input  logic [3:0]     head0_tag,
@@ -24,6 +25,7 @@ module slice_pipeline
   input  logic [127:0]   beat0_data,
   output logic           pop0,
   input  logic           head1_valid,
+  input  logic           head1_early,
   input  logic [2:0]     head1_opcode,
   input  logic [3:0]     head1_core,
   input  logic [3:0]     head1_tag,
@@ -289,11 +291,12 @@ module slice_pipeline
 
   assign chosen_view = views[tracker_choice[INDEX_BITS-1:0]];
 
-  // Hold coherent heads while a walk runs
+  // Hold coherent heads while a walk runs, but for those queued when a range
+  // purge started, which go first
   assign link_eligible[0] = head0_valid && !inflight[0] && !sleeping[0] && data_free
-                          && !(walk_active && !head0_opcode[2]);
+                          && !(walk_active && !head0_opcode[2] && !head0_early);
   assign link_eligible[1] = head1_valid && !inflight[1] && !sleeping[1] && data_free
-                          && !(walk_active && !head1_opcode[2]);
+                          && !(walk_active && !head1_opcode[2] && !head1_early);
 
   // Grant trackers, then the walker, then the links
   always_comb begin
@@ -734,7 +737,6 @@ module slice_pipeline
   logic          need_evict;
   logic [1:0]    trackers_needed;
   logic          owner_writeback;
-  logic          owner_read;
   logic          writes_cache;
   logic          replay;
   logic          take_read;
@@ -790,18 +792,19 @@ module slice_pipeline
   assign others = hit_sharers & ~requester;
 
   always_comb begin
-    // Count what the request needs
-    need_recall = coherent && !writeback && dir_hit && (others != '0) && (read_own || hit_owned);
+    // Count what the request needs. A read that finds the line owned recalls
+    // it, also from its own core, whose second read this is, so that the
+    // core's answer never waits for this read's fill.
+    need_recall = coherent && !writeback && dir_hit && (hit_owned || (read_own && (others != '0)));
     need_dir_victim = coherent && !writeback && !need_recall && !dir_hit
                     && entry_valid[dir_victim_way] && (entry_sharers[dir_victim_way] != '0);
     owner_writeback = dir_hit && hit_owned && (hit_sharers == requester);
-    owner_read = coherent && !writeback && owner_writeback;
     writes_cache = writeback && (!coherent || owner_writeback);
     take_read = is_request && !writeback && !need_recall;
     need_miss = take_read && !cache_hit;
     need_evict = (need_miss || (writes_cache && !cache_hit)) && victim_dirty;
     trackers_needed = 2'(need_recall) + 2'(need_dir_victim) + 2'(need_miss) + 2'(need_evict);
-    replay = (coherent && walk_active)
+    replay = (coherent && walk_active && !(s4_link ? head1_early : head0_early))
            || line_held
            || (coherent && take_read && !dir_hit && !dir_found)
            || ((need_miss || (writes_cache && !cache_hit)) && !victim_found)
@@ -872,7 +875,7 @@ module slice_pipeline
     n_alloc_coherence_fields.dir_way = dir_hit_way;
     n_alloc_coherence_fields.invalidate = 1'b1;
     n_alloc_coherence_fields.inv_kind = hit_owned ? INV_RECALL : INV_SHARED;
-    n_alloc_coherence_fields.inv_mask = others;
+    n_alloc_coherence_fields.inv_mask = hit_owned ? hit_sharers : others;
     if (need_dir_victim || (s4_kind == OP_WALK)) begin
       n_alloc_coherence_fields.line = {entry_tag[dir_victim_way], s4_dir_row[5:0]};
       n_alloc_coherence_fields.answer = 1'b0;
@@ -953,8 +956,8 @@ module slice_pipeline
         end
         else begin
           n_pop = 1'b1;
-          // Update the entry; an owner's own read leaves it in M
-          if (coherent && !owner_read) begin
+          // Update the entry
+          if (coherent) begin
             n_dir_write[dir_way_used] = 1'b1;
             n_dir_word[DIR_VALID] = 1'b1;
             n_dir_word[DIR_STATE] = read_own ? DIR_MODIFIED : DIR_SHARED;

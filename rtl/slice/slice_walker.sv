@@ -18,6 +18,9 @@ module slice_walker (
   output logic [43:6] first,
   output logic [43:6] last,
 
+  // Requests queued when a range purge starts, still to be taken
+  input  logic        early_pending,
+
   // Steps through the pipeline
   output logic        step_request,
   output logic [7:0]  step_row,
@@ -40,7 +43,8 @@ module slice_walker (
     STEP = 3'd1,
     ISSUED = 3'd2,
     SLEEP = 3'd3,
-    DRAIN = 3'd4
+    DRAIN = 3'd4,
+    EARLY = 3'd5
   } state_t;
 
   state_t     state;
@@ -95,8 +99,10 @@ module slice_walker (
       again <= again_next;
       case (state_next)
         IDLE: begin
+          // A range purge first lets the requests that were queued when it
+          // started take their entries, so that it finds them
           if (start) begin
-            state <= STEP;
+            state <= start_resize ? STEP : EARLY;
             resize <= start_resize;
             row <= '0;
             again <= 1'b0;
@@ -110,6 +116,9 @@ module slice_walker (
         end
         SLEEP: begin
           state <= wake ? STEP : SLEEP;
+        end
+        EARLY: begin
+          state <= early_pending ? EARLY : STEP;
         end
         DRAIN: begin
           if (!back_invalidate_busy) begin
