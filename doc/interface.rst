@@ -11,8 +11,9 @@ Channels and credits
 
 Every channel is a valid signal with fields, and a credit signal in the other
 direction. A credit signal that is high for one cycle returns one credit. A
-sender may drive valid only while it holds a credit, and spends one credit for
-each flit. After either reset every sender holds zero credits. Each receiver
+credit may be spent from the cycle after the one in which its credit signal is
+high. A sender may drive valid only while it holds a credit, and spends one
+credit for each flit. After either reset every sender holds zero credits. Each receiver
 grants its full depth, one credit per cycle, once the logic behind it is ready.
 No sender is ever granted more than 16 credits.
 
@@ -252,19 +253,19 @@ Packets
      - size: 0 is 1,024, 1 is 512, 2 is 256 entries, 3 is refused
    * - 4
      - entry index bit 2
-     - 0
+     - ignored
    * - 5
      - valid
-     - 0
+     - ignored
    * - 9:6
      - owning core
-     - 0
+     - ignored
    * - 47:10
      - start line
-     - 0
+     - ignored
    * - 85:48
      - end line
-     - 0
+     - ignored
 
 A read or writeback whose line lies in a valid entry's [start line, end line]
 and whose core equals that entry's owner is non-coherent. It bypasses the
@@ -286,7 +287,8 @@ The cluster relies on these rules, and the testbench's core agents keep them.
   acknowledge. If its shared read of that line is outstanding, it may use that
   fill for the one read and must not keep the line.
 * A core answers a recall from its line or its writeback buffer, dirty if it
-  holds data in either. If a read for ownership of that line is outstanding, it
+  holds data in either. A core that never wrote its owned line may answer clean
+  or dirty. If a read for ownership of that line is outstanding, it
   answers only after that fill has arrived and been used, even when it holds a
   shared copy. Otherwise, with neither line nor buffer entry, it answers clean.
 * Every owned line leaves a core by a writeback, clean or dirty, and stays in
@@ -343,9 +345,11 @@ rises once the tag and directory arrays are cleared after reset.
    * - walks
      - ``walk_start``, ``walk_resize``, ``walk_size``, ``walk_first[43:6]``,
        ``walk_last[43:6]``, ``walk_done`` (out)
-     - ``walk_start`` is a one-cycle pulse. Every slice answers each one with
-       exactly one pulse on ``walk_done``, sent only when no directory victim
-       of the slice is outstanding
+     - ``walk_start`` is a one-cycle pulse, and the slice takes
+       ``walk_resize``, ``walk_size``, ``walk_first`` and ``walk_last`` in
+       its cycle. Every slice answers each one with exactly one pulse on
+       ``walk_done``, sent only when no directory victim of the slice is
+       outstanding
 
 Memory restart pulse
 --------------------
@@ -402,7 +406,9 @@ The figures follow from the registers of the design. The floorplan may add one
 register stage on the request broadcast or on the way back to the response
 merge, which adds one cycle to every path through it, and the hit latency must
 stay at 9 or less. Paths across the clock domains depend on the synchronizers
-and are given as ranges.
+and are given as ranges. Across the clock domains, the first figure counts to
+the edge that writes the clock-crossing FIFO, and the second counts edges of
+the other clock after it.
 
 .. list-table:: Top level, in ``clk_core`` cycles unless marked
    :header-rows: 1
@@ -428,9 +434,9 @@ and are given as ranges.
      - 8
      - a request that starts a recall or invalidation
    * - ``coreN_req_valid``
-     - ``coreN_rsp_valid``, configuration done
+     - ``coreN_rsp_valid``, configuration done or error
      - 3
-     - a packet answered without a walk
+     - a packet answered without a walk, or refused
    * - ``coreN_req_valid``
      - ``coreN_rsp_valid``, configuration done
      - more than 512
@@ -466,7 +472,7 @@ and are given as ranges.
      - the flit leaves the response FIFO at once
    * - ``mem_rsp_valid``, last beat
      - ``coreN_rsp_valid``, first beat
-     - 2 of ``clk_mem``, then 10 to 11
+     - 1 of ``clk_mem``, then 11 to 12
      - read data that completes a miss
    * - ``rst_core_n`` rising
      - ``coreN_req_credit``, ``coreN_ack_credit``
@@ -530,8 +536,9 @@ and are given as ranges.
      - always
 
 Every output of a domain shows no valid and no credit from the first clock edge
-after its reset is asserted. The cluster ignores a valid on a port that has not
-granted a credit since the reset. Each credit depth is granted one credit per
+after its reset is asserted. The cluster ignores valids on a port until the
+cycle before its first credit since the reset, and a sender must not drive
+valid before it holds a credit. Each credit depth is granted one credit per
 cycle. After a memory-domain reset alone the core links keep their credits and
 go on.
 
@@ -629,8 +636,8 @@ orders, and every response and invalidation agrees with that order.
    * - Both resets overlapping
      - The cluster ends as after a full reset.
    * - A request in the first cycle after a core-domain reset ends
-     - The reset ends with the first credit. A request sent with it is handled
-       as after power-up. It misses the cache and the directory, is coherent,
+     - The reset ends with the first credit. A request sent in the cycle after
+       the first credit is handled as after power-up. It misses the cache and the directory, is coherent,
        and its memory response can only be its own.
    * - A request in the first cycle after a memory-domain reset ends
      - The request is handled normally. If it misses, its memory request waits

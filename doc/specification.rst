@@ -218,7 +218,10 @@ victims. In the directory, ways that a tracker holds are skipped. If the
 pseudo-LRU way is not available, the lowest-numbered way that is takes its
 place, and if none is the request is replayed. In the directory, every request
 that writes its entry in cycle 5, and every reissue, marks that way as the most
-recently used.
+recently used. In the cache, a request that hits, a writeback into the cache, a
+fill and a reissue that finds the line in the cache mark the way as the most
+recently used. A miss marks its way only when its fill is written, and a
+directory victim's line write marks nothing.
 
 All macros are single-port and sit behind wrappers. The tag word has no write
 mask, so an update writes back the whole 256-bit word that the operation read.
