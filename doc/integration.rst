@@ -360,7 +360,9 @@ flit of opcode 3 on either core link, whose word is given in the
 :doc:`interface` document under *Packets*. Before a task it writes a range
 entry (start line, end line, owning core) with valid set. The entry is in
 force from the next cycle, and the answer comes once every slice has removed
-the directory entries inside the range, which takes more than 512 cycles.
+the directory entries inside the range, also those of requests that were
+already in the slices. That takes more than 512 cycles, and up to a memory
+latency more when such a request waits for a tracker.
 Later requests on that link are held until then. After the task the runtime
 waits for the answer to every writeback of the task and then clears the entry,
 which is answered at once. It must not let other cores use a range while it

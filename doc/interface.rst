@@ -274,7 +274,8 @@ it. A range write that sets an entry valid also back-invalidates every
 directory entry of a line inside the range in all slices, and is answered once
 all slices are done and no directory victim of any slice is still
 outstanding. Until then, later requests on the link that sent it are held, and
-coherent requests from either link wait inside the slices. A range write that
+coherent requests from either link wait inside the slices, but for those that
+were already there, which are taken first. A range write that
 clears an entry, and a size packet of the size already in force, are answered
 without a walk. The cluster handles one configuration packet at a time.
 
@@ -286,11 +287,17 @@ The cluster relies on these rules, and the testbench's core agents keep them.
 * A core answers an invalidation of a shared copy at once with a clean
   acknowledge. If its shared read of that line is outstanding, it may use that
   fill for the one read and must not keep the line.
-* A core answers a recall from its line or its writeback buffer, dirty if it
-  holds data in either. A core that never wrote its owned line may answer clean
-  or dirty. If a read for ownership of that line is outstanding, it
-  answers only after that fill has arrived and been used, even when it holds a
-  shared copy. Otherwise, with neither line nor buffer entry, it answers clean.
+* A core that holds the line owned, or holds it in its writeback buffer,
+  answers a recall at once from there, dirty if it holds data in either, also
+  while a second read of that line is outstanding. A core that never wrote its
+  owned line may answer clean or dirty. A core that holds neither and has a
+  read for ownership of the line outstanding answers only after the first fill
+  of that line has arrived and been used, even when it holds a shared copy, and
+  then answers from the line. Otherwise it answers clean.
+* A core may send a second read of a line before the first is answered. The
+  cluster recalls the line from the core before it answers that read, so the
+  fill of every read is a grant in the directory's order, and the core keeps
+  it as it keeps the fill of a single read.
 * Every owned line leaves a core by a writeback, clean or dirty, and stays in
   the core's writeback buffer until the writeback is answered. A core sends no
   new request for a line in its writeback buffer.
@@ -573,21 +580,26 @@ orders, and every response and invalidation agrees with that order.
        slices are free in order, and their responses can arrive in any order.
    * - Two requests of one core for one line
      - They are taken in link order. A read that finds the entry in M for its
-       own core is answered from the cache or memory and leaves the entry
-       unchanged.
+       own core recalls the line from that core, which answers at once from
+       its owned copy, and is answered with that data. A shared read then
+       leaves S {c}, a read for ownership M (c).
    * - A range write and a later request on the same link
      - The request is held until the range write is answered, and is checked
        against the new entry.
    * - A range write and an earlier request on the same link
      - The request was checked against the old table. If it allocated a
        directory entry inside the range, the purge removes it before the range
-       write is answered.
+       write is answered. A request still in its slice's queue when the purge
+       starts there, waiting or replayed, is taken before the purge reads the
+       directory, so this holds for it too.
    * - A range write and a request on the other link
      - The order is free. The entry is in force from the cycle after the
-       cluster takes the range write, and a request checked before then is
-       handled under the old table. A coherent request that reaches a slice
-       after that slice's purge is over keeps its directory entry, so the task
-       runtime must not let other cores use a range while it sets it.
+       cluster takes the range write, and a request sent to its slice before
+       then is handled under the old table. It is in the slice's queue when the
+       purge starts, so the purge removes any entry that it allocates inside
+       the range. A coherent request sent after then waits until its slice's
+       purge is over and keeps its directory entry, so the task runtime must
+       not let other cores use a range while it sets it.
    * - A range write and a directory victim of a line in the range
      - The range write is answered only after the victim's invalidation has
        been acknowledged and its dirty data written, also when the victim was

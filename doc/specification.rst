@@ -106,10 +106,10 @@ synthesis to bring ``dir_slice`` nearest 26,000 cells (see `Size`_). Clock gates
 tracker line buffers, the FIFO storage, the memory slots and chain stages, and
 the range table.
 
-The RTL is frozen at commit ``0247ff9``, the last RTL change, which the first
-full pass through routing and sign-off of both levels was built from. A later
-change to ``rtl/`` needs a reason from a sign-off report, a review finding or a
-failing test, and the run record of the run that follows it names that reason.
+The RTL is frozen at commit ``94f718c``, the last RTL change, which the
+layouts of both levels and of the revision are built from. A later change to
+``rtl/`` needs a reason from a sign-off report, a review finding or a failing
+test, and the run record of the run that follows it names that reason.
 The late change below leaves the RTL as it is.
 
 Targets
@@ -336,8 +336,8 @@ other requests for the line are replayed until it is done.
      - M (c)
    * - either read
      - M (c)
-     - answer from the cache or memory
-     - unchanged
+     - recall the line from c and answer with its data
+     - S {c} or M (c)
    * - writeback
      - M (c)
      - write the line into the cache as dirty and answer done
@@ -349,7 +349,10 @@ other requests for the line are replayed until it is done.
 
 A read for ownership always returns the line, also to a core that holds a
 shared copy. An M entry can only meet a request from its owner when that
-core sent a second read for the line before the first was answered.
+core sent a second read for the line before the first was answered. That read
+recalls the line like a read from another core. The owner answers a recall at
+once while it holds the line, so its answer never waits for the fill of its
+own second read, which the recall's tracker would hold back.
 
 Non-coherent reads and writebacks do not read or write the directory. A read is
 answered from the cache or from memory, and a writeback is written into the
@@ -511,15 +514,17 @@ when any of these holds:
 * its line is held by a tracker, or by one that stage 5 is allocating,
 * it must allocate a directory entry and all four ways of the set are held,
 * it must allocate a cache way and all eight ways of the set wait for fills,
-* it is coherent and a walk is running in the slice,
+* it is coherent, a walk is running in the slice, and it was not queued when a
+  range purge started,
 * it answers and the slice lacks the response credits, four for a line and one
   for a writeback done.
 
 A request replayed for lack of response credits is retried at once. Any other
 replayed request waits until a tracker is released or a walk ends. The queue
 entry, and so the request credit, stays allocated until the request is taken.
-While a walk runs, coherent heads are not issued at all, and only a coherent
-request that issued just before the walk started is replayed. A tracker
+While a walk runs, coherent heads are not issued, but for those that were
+queued when a range purge started (see `Walker`_). Only a coherent request
+that issued just before a resize walk started is replayed. A tracker
 operation that cannot go on is retried by its tracker in the same way.
 
 Responses
@@ -596,6 +601,14 @@ newly set range (range purge). The configuration unit starts it in all slices
 with a one-cycle pulse on ``walk_start``. Every slice answers each
 ``walk_start`` with exactly one pulse on ``walk_done``.
 
+A range purge first takes the requests that were in the slice when it
+started. At ``walk_start`` each ingress queue counts the flits that it holds,
+with the one in its input register, and the count falls as they are taken.
+Those heads keep issuing while the purge runs, and the walker reads its first
+set only when both counts are zero, so the purge finds every entry that they
+allocate. The wait lasts as long as they wait for trackers, up to a memory
+latency. A resize walk starts at once.
+
 A walk steps through all 256 physical directory sets in order. An entry at set
 s with tag T belongs to the line {T, s[5:0], slice}. In a resize it must leave
 when the line's index under the new size differs from s, which covers both
@@ -617,9 +630,10 @@ result. A pass
 over a directory with nothing to remove takes about 512 cycles, one step every
 two cycles.
 
-While a slice's walker runs, its coherent requests wait and its non-coherent
-requests go on. Operations that issued before ``walk_start`` finish under the
-old size, and the walk finds the entries that they wrote.
+While a slice's walker runs, its coherent requests wait, but for those queued
+when a range purge started, and its non-coherent requests go on. Operations
+that issued before ``walk_start`` finish under the old size, and the walk finds
+the entries that they wrote.
 
 Configuration
 -------------
