@@ -16,11 +16,13 @@ messages-collide := messages.m LINES=1 ROWS=1 USE_RANGE=false USE_RESIZE=false
 messages-victim := messages.m LINE1_FIRST_CORE=2 USE_RANGE=false USE_RESIZE=false
 messages-range := messages.m LINE1_FIRST_CORE=2 USE_RESIZE=false
 messages-resize := messages.m CORES=2 LINE0_LAST_CORE=0 USE_RANGE=false
+messages-second := messages.m CORES=2 LINES=1 ROWS=1 USE_RANGE=false USE_RESIZE=false SECOND_READ=true
+messages-purge := messages.m LINES=1 ROWS=1 INGRESS_DEPTH=2 USE_RESIZE=false REQUEST_AHEAD=true
 pipeline-ways := pipeline.m ROWS=1 LINES=3 WAYS=2 LAST_LINE_FIRST_CORE=1 USE_RESIZE=false
 pipeline-resize := pipeline.m ROWS=2 LINES=2 WAYS=1
 
 CHECKS := messages-collide messages-victim messages-range messages-resize \
-          pipeline-ways pipeline-resize
+          messages-second messages-purge pipeline-ways pipeline-resize
 
 # Broken variants and the check that must fail on each
 BROKEN_RUNS := \
@@ -35,6 +37,9 @@ BROKEN_RUNS := \
   messages-range:RANGE_NOT_HELD \
   messages-range:RANGE_IGNORES_VICTIMS \
   messages-resize:NO_RESIZE_REPLAY \
+  messages-second:OWNER_READ_UNCHANGED \
+  messages-second:OWNER_HOLDS_RECALL \
+  messages-purge:PURGE_BEFORE_QUEUED \
   pipeline-ways:NO_WRITE_SLOT \
   pipeline-ways:NO_BYPASS \
   pipeline-resize:VICTIM_NOT_SKIPPED \

@@ -18,6 +18,8 @@ const
   LINE1_FIRST_CORE : 0;
   USE_RANGE : true;
   USE_RESIZE : true;
+  SECOND_READ : false;
+  REQUEST_AHEAD : false;
 
   -- Broken variants, selected by BROKEN
   CORRECT : 0;
@@ -32,6 +34,9 @@ const
   SILENT_CLEAN_DROP : 9;
   REQUEST_IN_BUFFER : 10;
   RANGE_IGNORES_VICTIMS : 11;
+  OWNER_READ_UNCHANGED : 12;
+  OWNER_HOLDS_RECALL : 13;
+  PURGE_BEFORE_QUEUED : 14;
   BROKEN : 0;
 
 type
@@ -90,6 +95,7 @@ type
 
   IngressQueue : record
     count : 0..INGRESS_DEPTH;
+    early : 0..INGRESS_DEPTH;
     slot : array [0..INGRESS_DEPTH-1] of Request;
   end;
 
@@ -114,6 +120,8 @@ type
     dirty : boolean;
     pending : Pending;
     useOnce : boolean;
+    secondPending : Pending;
+    secondUseOnce : boolean;
     recallWait : boolean;
     recallTracker : Tracker;
     buffered : boolean;
@@ -229,6 +237,9 @@ procedure PopIngress(k : Link);
 var i : 0..INGRESS_DEPTH;
 begin
   alias q : ingress[k] do
+    if q.early > 0 then
+      q.early := q.early - 1;
+    end;
     i := 1;
     while i < q.count do
       q.slot[i - 1] := q.slot[i];
@@ -326,6 +337,50 @@ begin
   x.state := Invalid;
   undefine x.value;
   undefine x.dirty;
+end;
+
+function ReadSlotFree(var x : CoreLine) : boolean;
+begin
+  return x.pending = NoRequest | (SECOND_READ & x.secondPending = NoRequest);
+end;
+
+procedure AddRead(var x : CoreLine; kind : Pending);
+begin
+  if x.pending = NoRequest then
+    x.pending := kind;
+  else
+    x.secondPending := kind;
+  end;
+end;
+
+-- Move the second read up once the first is answered
+procedure RetireRead(var x : CoreLine);
+begin
+  x.pending := x.secondPending;
+  x.useOnce := x.secondUseOnce;
+  x.secondPending := NoRequest;
+  x.secondUseOnce := false;
+end;
+
+-- Mark every outstanding shared read, whose fill may predate the invalidation
+procedure MarkUseOnce(var x : CoreLine);
+begin
+  if x.pending = WaitShared then
+    x.useOnce := true;
+  end;
+  if x.secondPending = WaitShared then
+    x.secondUseOnce := true;
+  end;
+end;
+
+function OwnershipPending(var x : CoreLine) : boolean;
+begin
+  return x.pending = WaitOwned | x.secondPending = WaitOwned;
+end;
+
+function OldRecallRule() : boolean;
+begin
+  return BROKEN = OWNER_READ_UNCHANGED | BROKEN = OWNER_HOLDS_RECALL;
 end;
 
 function RequestAllowed(c : Core; l : Line) : boolean;
@@ -473,7 +528,8 @@ begin
   if m.opcode = NCRead | m.opcode = NCWriteback then
     return true;
   end;
-  if walking & !(BROKEN = NO_RESIZE_REPLAY & walkKind = ResizeWalk) then
+  if walking & !(BROKEN = NO_RESIZE_REPLAY & walkKind = ResizeWalk)
+     & ingress[LinkOf(m.core)].early = 0 then
     return false;
   end;
   if LineHeld(m.line) then
@@ -485,7 +541,10 @@ begin
     return true;
   end;
   if hit then
-    if directory[r].state = DirOwned then
+    if directory[r].state = DirOwned & directory[r].owner = m.core
+       & BROKEN = OWNER_READ_UNCHANGED then
+      return true;
+    elsif directory[r].state = DirOwned then
       return FreeTracker();
     elsif m.opcode = ReadOwned then
       return FreeTracker()
@@ -526,6 +585,12 @@ begin
   r := RowOf(m.line, size);
   hit := directory[r].valid & directory[r].line = m.line;
 
+  -- Catch a coherent read that comes after the purge
+  if m.opcode != Writeback & InRange(m.line) & rangeValid
+     & !(walking & walkKind = RangeWalk) then
+    error "coherent read inside an answered range";
+  end;
+
   -- Writeback, dropped unless from the recorded owner
   if m.opcode = Writeback then
     if hit & directory[r].state = DirOwned & directory[r].owner = m.core then
@@ -536,8 +601,18 @@ begin
     return;
   end;
 
+  -- Read from the recorded owner, legal only as a second read
   if hit & directory[r].state = DirOwned & directory[r].owner = m.core then
-    error "request from the recorded owner";
+    alias x : cores[m.core][m.line] do
+      if x.state != Owned & !x.buffered & x.secondPending = NoRequest then
+        error "request from the recorded owner";
+      end;
+    end;
+    -- Answer from the cache and keep the entry, without the data check
+    if BROKEN = OWNER_READ_UNCHANGED then
+      Respond(m.core, Data, m.line, cache[m.line], true);
+      return;
+    end;
   end;
 
   -- Hit that needs invalidations
@@ -687,6 +762,8 @@ begin
       ClearLine(cores[c][l]);
       cores[c][l].pending := NoRequest;
       cores[c][l].useOnce := false;
+      cores[c][l].secondPending := NoRequest;
+      cores[c][l].secondUseOnce := false;
       cores[c][l].recallWait := false;
       cores[c][l].buffered := false;
     end;
@@ -696,6 +773,7 @@ begin
   for k : Link do
     requests[k].count := 0;
     ingress[k].count := 0;
+    ingress[k].early := 0;
     acknowledges[k].count := 0;
     linkHeld[k] := false;
   end;
@@ -750,8 +828,15 @@ ruleset c : Core; l : Line do
     ClearLine(cores[c][l]);
   end;
 
+  -- Hold a writeback while a read of the line is outstanding, because it
+  -- would follow the read on the link and remove the entry that the read's
+  -- grant writes. Hold the owner's writeback of the range line until the
+  -- range write is answered, because it becomes non-coherent and can carry
+  -- data older than a store made by the core whose request was ahead.
   rule "write back owned line"
-    !draining & cores[c][l].state = Owned & !cores[c][l].buffered & RequestSpace(c)
+    !draining & cores[c][l].state = Owned & !cores[c][l].buffered
+    & cores[c][l].pending = NoRequest & RequestSpace(c)
+    & !(REQUEST_AHEAD & c = RANGE_OWNER & InRange(l) & phase = RangeActivating)
   ==>
   var m : Request;
   begin
@@ -770,7 +855,7 @@ ruleset c : Core; l : Line do
   end;
 
   rule "request shared"
-    !draining & cores[c][l].state = Invalid & cores[c][l].pending = NoRequest
+    !draining & cores[c][l].state = Invalid & ReadSlotFree(cores[c][l])
     & (!cores[c][l].buffered | BROKEN = REQUEST_IN_BUFFER)
     & RequestAllowed(c, l) & RequestSpace(c)
   ==>
@@ -782,11 +867,11 @@ ruleset c : Core; l : Line do
     m.line := l;
     m.expectNC := ExpectNC(c, l);
     SendRequest(m);
-    cores[c][l].pending := WaitShared;
+    AddRead(cores[c][l], WaitShared);
   end;
 
   rule "request owned"
-    !draining & cores[c][l].state != Owned & cores[c][l].pending = NoRequest
+    !draining & cores[c][l].state != Owned & ReadSlotFree(cores[c][l])
     & (!cores[c][l].buffered | BROKEN = REQUEST_IN_BUFFER)
     & RequestAllowed(c, l) & RequestSpace(c)
   ==>
@@ -798,7 +883,7 @@ ruleset c : Core; l : Line do
     m.line := l;
     m.expectNC := ExpectNC(c, l);
     SendRequest(m);
-    cores[c][l].pending := WaitOwned;
+    AddRead(cores[c][l], WaitOwned);
   end;
 
 end;
@@ -807,7 +892,10 @@ end;
 
 rule "set range"
   !draining & USE_RANGE & phase = RangeOff & RequestSpace(RANGE_OWNER)
-  & forall c : Core do cores[c][RANGE_LINE].pending = NoRequest end
+  & forall c : Core do
+      cores[c][RANGE_LINE].pending = NoRequest
+      | (REQUEST_AHEAD & c != RANGE_OWNER & LinkOf(c) = LinkOf(RANGE_OWNER))
+    end
 ==>
 var m : Request;
 begin
@@ -860,7 +948,8 @@ ruleset c : Core; v : Value do
   rule "receive response"
     responses[c].count > 0
     & (v = 0 | (responses[c].slot[0].kind = Data
-                & cores[c][responses[c].slot[0].line].recallWait))
+                & cores[c][responses[c].slot[0].line].recallWait
+                & cores[c][responses[c].slot[0].line].pending = WaitOwned))
   ==>
   var m : Response;
   begin
@@ -869,35 +958,44 @@ ruleset c : Core; v : Value do
     alias x : cores[c][m.line] do
       switch m.kind
       case Data:
-        switch x.pending
-        case WaitShared:
-          if x.useOnce & BROKEN != KEEP_STALE_FILL then
-            ClearLine(x);
-          else
-            x.state := Shared;
-            x.value := m.value;
-            undefine x.dirty;
-          end;
-        case WaitOwned:
-          x.state := Owned;
-          x.value := m.value;
-          if BROKEN = SILENT_CLEAN_DROP then
-            x.dirty := false;
-          end;
-          if x.recallWait then
-            -- Use the fill for one store, then answer the held recall
-            x.value := v;
-            lastWrite[m.line] := v;
-            SendAcknowledge(c, x.recallTracker, true, v);
-            ClearLine(x);
-            x.recallWait := false;
-            undefine x.recallTracker;
+        if x.state = Owned then
+          -- Keep the core's own data, newer than the fill of its own read
+          if BROKEN != OWNER_READ_UNCHANGED then
+            error "fill of an owned line";
           end;
         else
-          error "data without a request";
+          switch x.pending
+          case WaitShared:
+            if x.useOnce & BROKEN != KEEP_STALE_FILL then
+              ClearLine(x);
+            else
+              x.state := Shared;
+              x.value := m.value;
+              undefine x.dirty;
+            end;
+          case WaitOwned:
+            x.state := Owned;
+            x.value := m.value;
+            if BROKEN = SILENT_CLEAN_DROP then
+              x.dirty := false;
+            end;
+          else
+            error "data without a request";
+          end;
         end;
-        x.pending := NoRequest;
-        x.useOnce := false;
+        RetireRead(x);
+
+        -- Use the fill for one store, then answer the held recall
+        if x.recallWait & x.state = Owned then
+          x.value := v;
+          lastWrite[m.line] := v;
+          SendAcknowledge(c, x.recallTracker, true, v);
+          ClearLine(x);
+          x.recallWait := false;
+          undefine x.recallTracker;
+        elsif x.recallWait & !OwnershipPending(x) then
+          error "held recall without a read for ownership";
+        end;
       case WritebackDone:
         if BROKEN != NO_WRITEBACK_BUFFER then
           assert x.buffered "writeback answer without a buffered line";
@@ -933,26 +1031,22 @@ ruleset c : Core do
         if x.state = Owned then
           error "shared invalidation of an owned line";
         end;
-        if x.pending = WaitShared then
-          x.useOnce := true;
-        end;
+        MarkUseOnce(x);
         ClearLine(x);
         SendAcknowledge(c, m.tracker, false, 0);
       elsif x.buffered then
         SendAcknowledge(c, m.tracker, true, x.bufferValue);
-      elsif x.state = Owned then
+      elsif x.state = Owned & !(OldRecallRule() & OwnershipPending(x)) then
         SendAcknowledge(c, m.tracker, true, x.value);
         ClearLine(x);
-      elsif x.pending = WaitOwned & BROKEN != ONE_KIND_AT_ONCE then
+      elsif OwnershipPending(x) & BROKEN != ONE_KIND_AT_ONCE then
         if x.recallWait then
           error "second recall while one is held";
         end;
         x.recallWait := true;
         x.recallTracker := m.tracker;
       else
-        if x.pending = WaitShared then
-          x.useOnce := true;
-        end;
+        MarkUseOnce(x);
         ClearLine(x);
         SendAcknowledge(c, m.tracker, false, 0);
       end;
@@ -986,6 +1080,13 @@ ruleset k : Link do
         rangeValid := true;
         linkHeld[k] := true;
         StartWalk(RangeWalk);
+
+        -- Count the requests already queued, which go on during the walk
+        if BROKEN != PURGE_BEFORE_QUEUED then
+          for j : Link do
+            ingress[j].early := ingress[j].count;
+          end;
+        end;
       end;
     case RangeClear:
       configBusy := true;
@@ -1058,6 +1159,7 @@ end;
 
 rule "walker step"
   walking & walkRow < ROWS
+  & forall k : Link do ingress[k].early = 0 end
   & (!WalkNeeds(walkRow) | (!RowHeld(walkRow) & FreeTracker()))
 ==>
 begin
