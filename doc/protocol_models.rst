@@ -18,7 +18,7 @@ You run every check with ``make model`` at the top level, or directly:
 
 .. code-block:: sh
 
-   make -C model/murphi            # the six checks, each must pass
+   make -C model/murphi            # the eight checks, each must pass
    make -C model/murphi broken     # the broken variants, each must fail
    make -C model/murphi messages-range BROKEN=RANGE_WITHOUT_WALK EXPECT=fail
 
@@ -36,7 +36,16 @@ Every core keeps, for each line, its cache state (invalid, shared or owned), a
 data value, at most one outstanding read, and a one-entry writeback buffer.
 Cores follow the rules in ``doc/interface.rst``. A core may store into an
 owned line, drop a shared copy silently, and write back an owned line at any
-time.
+time when no read of that line is outstanding.
+
+With ``SECOND_READ`` set, a core can send a second read of a line, shared or
+for ownership, while its first read of that line is outstanding, so it has at
+most two. Its fills arrive in the order of its reads, and each one is kept as
+the fill of a single read. A core answers a recall at once from an owned line
+or from its writeback buffer, also while a read of the line is outstanding.
+A core that holds neither and has a read for ownership of the line outstanding
+holds the recall until the fill of that read has arrived and been used, and
+then answers dirty. Otherwise it answers clean.
 
 The channels are modelled as follows.
 
@@ -59,12 +68,22 @@ The channels are modelled as follows.
 The slice's cache and memory are merged into one value per line. The slice
 processes a message in one step. A request that cannot go on is not issued,
 which has the same effect as a replay because a replay changes no state.
-Trackers hold a line, and request trackers also hold their directory way.
+Trackers hold a line, and request trackers also hold their directory way. A
+read that finds the entry in M for its own core recalls the line from that
+core, like a read that finds another owner.
+
+When a range purge starts, each ingress FIFO counts the requests that it
+holds. Those requests were checked against the old table, and they go on
+issuing during the walk. The walker reads no set until both counts are zero,
+so the purge finds the entries that they allocate.
 
 The task runtime is modelled on core 0, which owns the range entry. It writes
 the entry only when no core has a request for the range's line outstanding,
 and it clears the entry only after it has written back or dropped its copy
-and got writeback done. Other cores send no request for the line from the
+and got writeback done. With ``REQUEST_AHEAD`` set, a request of the other core
+on link 0 may still be outstanding when the entry is written, so it is ahead
+of the range write on the link. The owner then sends no writeback of the
+range's line until the range write is answered. Other cores send no request for the line from the
 range write until the clear is answered, but their writebacks may still be in
 flight. A size packet can be sent by the last core whenever the previous one
 has been answered.
@@ -127,6 +146,14 @@ Sizes
      - 2 cores (one on each link), 2 lines, line 0 used by core 0 only, a
        directory of 2 sets of 1 way at the large size and 1 set at the small
        size
+   * - ``messages-second``
+     - messages
+     - 2 cores (one on each link), 1 line, 2 trackers, second reads
+   * - ``messages-purge``
+     - messages
+     - 3 cores (two on link 0, one on link 1), 1 line, one range entry over it
+       owned by core 0, a request of core 1 ahead of the range write, ingress
+       FIFOs of 2 entries, 2 trackers
    * - ``pipeline-ways``
      - pipeline
      - 2 links, 3 lines in one directory set of 2 ways, line 2 used by link 1
@@ -139,13 +166,20 @@ Sizes
 Lines are restricted to some cores because the full sizes ran past the time
 limit (47 million states after 300 s for ``messages-resize`` with both cores
 on both lines). Every collision listed below still occurs at these sizes.
+``messages-purge`` needs ingress FIFOs of two entries, because the top takes a
+configuration packet only when the slice's FIFO on its link has room, and with
+one entry no request can wait in that FIFO when the purge starts.
 
 What the models leave out
 -------------------------
 
 The message model leaves out the memory link and cache misses, beats, request
 tags, credits beyond the queue depths, more than one slice, more than one range
-entry and the configuration error status. One slice stands for all eight, so
+entry and the configuration error status. Second reads are checked only in
+``messages-second``, with one line and without range or size packets. A
+request ahead of the range write is checked only in ``messages-purge``, and
+only on the owner's link, because the task runtime still keeps the other link
+free of requests for the range. One slice stands for all eight, so
 the configuration unit waits for one walk. The pipeline model leaves out data
 values, writebacks, non-coherent requests, range walks, the data SRAM, the
 memory write of dirty victims and the response and invalidation queues. Its
@@ -170,6 +204,10 @@ Properties
        invariant ``one tracker per line``, and in the pipeline model
        ``directory records every copy`` and ``one entry per line``
      - both
+   * - range purge
+     - ``coherent read inside an answered range``: no coherent read of a line
+       in the range issues after the range write is answered
+     - messages
    * - data
      - ``read returns stale data`` on every data response,
        ``copies hold the latest write``, and ``lookup saw a stale directory
@@ -190,7 +228,8 @@ Properties
    * - unexpected message
      - every message that its receiver does not expect is an ``error``, for
        example an acknowledge that no tracker waits for, data without a
-       request, or a shared invalidation of an owned line
+       request, a fill of an owned line, or a shared invalidation of an owned
+       line
      - both
 
 Decisions
@@ -214,15 +253,33 @@ must do the same or show that its choice is also safe.
 * The range entry is in force from the cycle in which the configuration unit
   takes the packet. The link that sent it is held until the completion.
 * A walker that meets an entry held by a tracker waits at that entry.
-* A request from a core that the directory records as owner cannot occur when
-  the cores keep their rules, and is treated as an error.
+* A read from the core that the directory records as owner is legal only as a
+  second read, while the core holds the line, has it in its writeback buffer,
+  or still waits for its first read. Any other such read breaks the rules for
+  the cores and is treated as an error.
 * Used, for a core that holds a recall until its ownership fill, means one
   store into the line.
+* A core with a second read outstanding holds a recall until the fill of its
+  read for ownership, not until the next fill. After a shared read and a read
+  for ownership, the first fill is shared, and a core that answered clean
+  after it would then keep the ownership fill while the recall's requester
+  also held the line.
+* A core sends no writeback of a line while it has a read of that line
+  outstanding. Such a writeback reaches the slice after the read. If the read
+  is granted M to the same core, the writeback removes the new entry while
+  the core keeps the fill as owned, and if another core stored into the line
+  in between, it writes older data over that store. The model found both
+  orders when the writeback was allowed.
+* With a request of another core ahead of the range write, the owner sends no
+  writeback of the range's line until the range write is answered. Taken
+  after the range write, the writeback is non-coherent and is written into
+  the cache. If the request ahead recalled the line from the owner's buffer
+  and its core stored, the writeback overwrote that store.
 
 Results
 -------
 
-All six checks pass. The figures are from one run with 4 threads, which took
+All eight checks pass. The figures are from one run with 4 threads, which took
 7.5 minutes with generation and compilation. The broken variants take about
 3 minutes, almost all of it compilation, and each fails within its first
 200,000 states. Their state counts vary a little from run to run because the
@@ -243,23 +300,31 @@ property from one run to the next.
    * - ``messages-victim``
      - 14,133,448
      - 60,850,256
-     - 121 s
+     - 118 s
    * - ``messages-range``
-     - 16,975,416
-     - 73,999,584
-     - 157 s
+     - 17,057,680
+     - 74,296,104
+     - 147 s
    * - ``messages-resize``
      - 8,270,432
      - 34,401,836
-     - 53 s
+     - 48 s
+   * - ``messages-second``
+     - 65,732
+     - 221,552
+     - 1 s
+   * - ``messages-purge``
+     - 176,352
+     - 578,752
+     - 1 s
    * - ``pipeline-ways``
      - 6,234,886
      - 26,444,475
-     - 59 s
+     - 52 s
    * - ``pipeline-resize``
      - 1,818,450
      - 8,104,135
-     - 14 s
+     - 11 s
 
 Each broken variant fails as follows. The variant is set with ``BROKEN``.
 
@@ -276,7 +341,7 @@ Each broken variant fails as follows. The variant is set with ``BROKEN``.
      - ``recall_crosses_writeback``
    * - ``ONE_KIND_AT_ONCE``
      - ``messages-collide``
-     - read returns stale data
+     - read returns stale data, or single writer
      - ``recall_before_ownership_fill``
    * - ``ONE_KIND_WAIT``
      - ``messages-collide``
@@ -314,6 +379,18 @@ Each broken variant fails as follows. The variant is set with ``BROKEN``.
      - ``messages-resize``
      - single writer, or read returns stale data
      - ``resize_with_traffic``
+   * - ``OWNER_READ_UNCHANGED``
+     - ``messages-second``
+     - deadlock, or copies hold the latest write
+     - ``second_read_for_ownership``
+   * - ``OWNER_HOLDS_RECALL``
+     - ``messages-second``
+     - deadlock
+     - ``second_read_for_ownership``
+   * - ``PURGE_BEFORE_QUEUED``
+     - ``messages-purge``
+     - coherent read inside an answered range
+     - ``range_purge_queued_read``
    * - ``NO_WRITE_SLOT``
      - ``pipeline-ways``
      - lookup saw a stale directory set
@@ -344,10 +421,20 @@ reaches cycle 4 in a slice while its walker runs. The message model, in which
 requests and walker steps interleave freely, shows the replay rule
 (``NO_RESIZE_REPLAY``).
 
+``OWNER_READ_UNCHANGED`` restores the old slice row, in which a read that finds
+the entry in M for its own core is answered from the cache and leaves the
+entry unchanged, together with the old rule for the cores, in which a core
+holds a recall while any read for ownership of the line is outstanding, also
+when it owns the line. ``OWNER_HOLDS_RECALL`` restores only that rule for the
+cores. ``PURGE_BEFORE_QUEUED`` starts the walker at once, without counting the
+requests in the ingress FIFOs.
+
 Counterexamples and directed tests
 ----------------------------------
 
-Each counterexample below is a directed test for the testbench. Core 0 and
+Each counterexample below is a directed test for the testbench. The
+``second_read_for_ownership`` and ``range_purge_queued_read`` cases are in the
+run ``+test=ordering``. Core 0 and
 core 1 are on link 0 and core 8 is on link 1. X and Y are lines of the same
 slice, and at 256 directory entries they fall in the same directory set
 (address bits 14:9 equal). Every test ends with the scoreboard check of every
@@ -471,6 +558,45 @@ answered.
    When the walk ended without waiting for the victim's tracker, core 0 read
    X from the cache before the dirty data arrived.
 
+``second_read_for_ownership`` (second read)
+   1. Core 1 reads X for ownership, a directory miss, so the entry becomes
+      M (1). Core 1 sends a second read for ownership of X before the first
+      is answered.
+   2. Core 8 sends a shared read of X, which the slice takes between core 1's
+      two reads. Its tracker recalls X from core 1, and core 1's second read
+      is replayed behind it.
+   3. Core 1 takes its first fill and stores into X. It must answer the recall
+      at once, dirty, although its second read is outstanding. Core 8 gets the
+      store and X ends S {8}.
+   4. Core 1's second read then invalidates core 8 and ends with M (1). Its
+      fill carries core 1's store.
+   5. Repeat without core 8. The second read finds M (1) and recalls X from
+      core 1 itself, which answers once its first fill has arrived and been
+      used. The fill of the second read carries that store.
+
+   With the old slice row and the old rule for the cores, core 1 held the
+   recall for the fill of its second read, which the slice replayed behind
+   core 8's tracker, and nothing moved. In another order of the same steps the
+   second read was answered from the cache before core 8's read was taken,
+   the recall overtook its fill, and core 1 kept the fill's old data after it
+   had answered with its store. With only the rule for the cores reverted,
+   core 1 held the recall of its own second read (step 5) for that read's
+   fill.
+
+``range_purge_queued_read`` (range purge)
+   1. Core 1 sends a shared read of X, and core 0 a range write over X with
+      owner 0 in the next cycle, both on link 0.
+   2. Keep the read waiting in its slice's ingress queue when ``walk_start``
+      reaches the slice, for example behind a same-set request that the slice
+      issued just before it.
+   3. The read must issue during the walk, before the walker reads the first
+      set. The purge then removes its entry and invalidates core 1.
+   4. The range write is answered only after core 1's acknowledge. No
+      directory entry of X remains, and core 1 keeps no copy.
+
+   When the walker started at once, it found no entry and the range write was
+   answered. Core 1's read then allocated S {1} inside the range.
+
 ``resize_with_traffic`` (DR-6)
    1. At 256 entries, core 0 reads X, where X's set at 1,024 entries differs
       from its set at 256 (address bit 15 or 16 set).
@@ -524,3 +650,9 @@ cores in ``doc/interface.rst``.
   is taken until its completion, and the entry is in force from that cycle.
 * A coherent writeback is replayed while its line is held, and is dropped
   unless its core is the recorded owner. It is always answered.
+* A read that finds the entry in M for its own core recalls the line from
+  that core, and its tracker answers with the core's data. A shared read then
+  ends with S {c} and a read for ownership with M (c).
+* When a range purge starts, each ingress queue counts the requests that it
+  holds. Those requests go on issuing during the walk, and the walker reads no
+  set until all of them have been taken.
