@@ -366,7 +366,10 @@ latency more when such a request waits for a tracker.
 Later requests on that link are held until then. After the task the runtime
 waits for the answer to every writeback of the task and then clears the entry,
 which is answered at once. It must not let other cores use a range while it
-sets it. A directory size packet sets 1,024, 512 or 256 entries and is answered
+sets it, and the owner must not write back a line of the range between the
+range write and its answer. Such a writeback is checked against the new entry
+and is written into the cache, over data that a request ahead of the range
+write may have recalled from the owner's writeback buffer and stored into. A directory size packet sets 1,024, 512 or 256 entries and is answered
 when every slice has finished its resize walk. The block handles one
 configuration packet at a time. The :doc:`interface` document gives the
 outcomes under *Ordering and outcomes*, and the cores must also keep its

@@ -291,16 +291,17 @@ The cluster relies on these rules, and the testbench's core agents keep them.
   answers a recall at once from there, dirty if it holds data in either, also
   while a second read of that line is outstanding. A core that never wrote its
   owned line may answer clean or dirty. A core that holds neither and has a
-  read for ownership of the line outstanding answers only after the first fill
-  of that line has arrived and been used, even when it holds a shared copy, and
-  then answers from the line. Otherwise it answers clean.
+  read for ownership of the line outstanding answers only after the fill of
+  the oldest such read has arrived and been used, even when it holds a shared
+  copy, and then answers from the line. Otherwise it answers clean.
 * A core may send a second read of a line before the first is answered. The
   cluster recalls the line from the core before it answers that read, so the
   fill of every read is a grant in the directory's order, and the core keeps
   it as it keeps the fill of a single read.
 * Every owned line leaves a core by a writeback, clean or dirty, and stays in
   the core's writeback buffer until the writeback is answered. A core sends no
-  new request for a line in its writeback buffer.
+  new request for a line in its writeback buffer, and no writeback of a line
+  while a read of that line is outstanding.
 * Cores and mesh stops on both links are reset with ``rst_core_n``. The memory
   fabric's link stop is reset with ``rst_mem_n``.
 

@@ -1333,8 +1333,9 @@ Protocol models
 The protocol and the slice pipeline were checked in two Murphi models before
 the RTL, and ``make model`` runs them outside CI. The :doc:`protocol_models`
 document gives their contents, sizes, what they leave out and their results.
-All six checks pass, every broken variant fails, and each counterexample is a
-case of ``+test=protocol``.
+All eight checks pass, every broken variant fails, and each counterexample is a
+case of ``+test=protocol``, or of ``+test=ordering`` for the second read and
+the range purge of queued requests.
 
 The models added one rule to this document. A range walk is done only when no
 tracker holds a line in the range, including directory victims started before
