@@ -91,6 +91,29 @@ package anchoveta_model_pkg;
     return word;
   endfunction
 
+  // One request from the moment it is driven until its response
+  class request_record;
+    int core;
+    int tag;
+    kind_t kind;
+    bit noncoherent;
+    line_t line;
+    logic [127:0] config_word;
+    longint cycle;
+    int beats;
+    int unsigned version;
+
+    // Fill overtaken by a shared invalidation, used once
+    bit inv_seen;
+
+    // Outstanding beside another read of the same core for the line
+    bit overlapped;
+
+    // Sent ahead of a range write over its line, answered in purge_cycle
+    bit purged;
+    longint purge_cycle;
+  endclass
+
   // State of one line
   class line_record;
     line_t line;
@@ -110,9 +133,11 @@ package anchoveta_model_pkg;
     int unsigned buffer_version[16];
     bit [15:0] pending;
     bit [15:0] pending_own;
-    bit [15:0] inv_seen;
     bit [15:0] recall_held;
     logic [6:0] recall_txn[16];
+
+    // Outstanding reads of each core, in the order sent
+    request_record reads[16][$];
 
     function new(line_t line);
       this.line = line;
@@ -130,14 +155,41 @@ package anchoveta_model_pkg;
       in_buffer = '0;
       pending = '0;
       pending_own = '0;
-      inv_seen = '0;
       recall_held = '0;
       for (int c = 0; c < 16; c++) begin
+        reads[c].delete();
         hold[c] = HOLD_NONE;
         held_version[c] = 0;
         buffer_version[c] = 0;
         recall_txn[c] = '0;
       end
+    endfunction
+
+    // A core has a read outstanding, and a coherent read for ownership among them
+    function void count_reads(int core);
+      pending[core] = reads[core].size() > 0;
+      pending_own[core] = 0;
+      foreach (reads[core][i])
+        if (reads[core][i].kind == KIND_READ_OWN && !reads[core][i].noncoherent)
+          pending_own[core] = 1;
+    endfunction
+
+    function void add_read(request_record request);
+      foreach (reads[request.core][i]) begin
+        reads[request.core][i].overlapped = 1;
+        request.overlapped = 1;
+      end
+      reads[request.core].push_back(request);
+      count_reads(request.core);
+    endfunction
+
+    function void remove_read(request_record request);
+      foreach (reads[request.core][i])
+        if (reads[request.core][i] == request) begin
+          reads[request.core].delete(i);
+          break;
+        end
+      count_reads(request.core);
     endfunction
 
     function bit busy();
@@ -157,19 +209,6 @@ package anchoveta_model_pkg;
           return 1;
       return 0;
     endfunction
-  endclass
-
-  // One request from the moment it is driven until its response
-  class request_record;
-    int core;
-    int tag;
-    kind_t kind;
-    bit noncoherent;
-    line_t line;
-    logic [127:0] config_word;
-    longint cycle;
-    int beats;
-    int unsigned version;
   endclass
 
   // Reference model of the cluster as the ports show it
@@ -295,6 +334,10 @@ package anchoveta_model_pkg;
       request.cycle = now;
       request.beats = 0;
       request.version = 0;
+      request.inv_seen = 0;
+      request.overlapped = 0;
+      request.purged = 0;
+      request.purge_cycle = 0;
       outstanding[core][tag] = request;
       if (kind == KIND_CONFIG) begin
         config_pending[core / 8] = 1;
@@ -307,6 +350,7 @@ package anchoveta_model_pkg;
           if (kind == KIND_READ_OWN)
             record.may_own[core] = 1;
         end
+        record.add_read(request);
       end
       return request;
     endfunction
@@ -330,6 +374,22 @@ package anchoveta_model_pkg;
       if (!ok)
         fail($sformatf("core %0d tag %0d read line %h got version %0d, latest at request was %0d (issued cycle %0d)",
                        request.core, request.tag, request.line, version, base, request.cycle));
+    endfunction
+
+    // A fill that a core keeps as a grant
+    function void check_kept(request_record request, int unsigned version);
+      line_record record;
+      record = get(request.line);
+
+      // A read beside another one of the same core must see the last value stored
+      if (request.overlapped && version != record.history_version[$])
+        fail($sformatf("core %0d tag %0d read of line %h beside another of its reads got version %0d, last stored %0d",
+                       request.core, request.tag, request.line, version, record.history_version[$]));
+
+      // A coherent read ahead of a range write must not leave a copy inside the range
+      if (request.purged)
+        fail($sformatf("core %0d keeps a coherent copy of line %h inside a range answered in cycle %0d",
+                       request.core, request.line, request.purge_cycle));
     endfunction
 
     // Write a new value into an owned copy
@@ -406,6 +466,31 @@ package anchoveta_model_pkg;
       foreach (lines[line])
         if (line >= first && line <= last && lines[line].held_coherent())
           fail($sformatf("line %h inside a new range is still held coherently", line));
+    endfunction
+
+    // Reads sent ahead of a range write on its link were checked against the old table. Mark those of other
+    // cores inside the range, whose fills the cores must not keep once the range write is answered.
+    function void check_range_reads(request_record packet);
+      logic [127:0] word;
+      request_record request;
+      word = packet.config_word;
+      if (word[1:0] != CFG_RANGE || !word[5])
+        return;
+      for (int c = 0; c < 16; c++) begin
+        if (c / 8 != packet.core / 8 || c == int'(word[9:6]))
+          continue;
+        for (int t = 0; t < 16; t++) begin
+          request = outstanding[c][t];
+          if (request == null || request.noncoherent || request.cycle >= packet.cycle)
+            continue;
+          if (request.kind != KIND_READ_SHARED && request.kind != KIND_READ_OWN)
+            continue;
+          if (request.line >= word[47:10] && request.line <= word[85:48]) begin
+            request.purged = 1;
+            request.purge_cycle = now;
+          end
+        end
+      end
     endfunction
 
     // With no traffic, every coherent copy has a directory entry, four ways a set

@@ -61,6 +61,8 @@ package anchoveta_tb_pkg;
     line_t line;
     logic [127:0] config_word;
     longint not_before;
+    int want_tag;
+    bit second_read;
     bit sent;
     bit done;
     bit dropped;
@@ -77,6 +79,8 @@ package anchoveta_tb_pkg;
       this.line = line;
       config_word = '0;
       not_before = 0;
+      want_tag = -1;
+      second_read = 0;
       sent = 0;
       done = 0;
       dropped = 0;
@@ -226,6 +230,8 @@ package anchoveta_tb_pkg;
       bit nc;
       flit = '0;
       tag = free_tag(item.core);
+      if (item.want_tag >= 0)
+        tag = by_tag[item.core][item.want_tag] == null ? item.want_tag : -1;
       if (tag < 0)
         return 0;
       flit.core = 4'(item.core);
@@ -263,15 +269,13 @@ package anchoveta_tb_pkg;
         request = model.issue(item.core, tag, KIND_WRITEBACK, nc, item.line, '0);
       end
 
-      // Shared read or read for ownership
+      // Shared read or read for ownership, a second one only when the intent asks for it
       else begin
         record = model.get(item.line);
-        if (record.pending[item.core] || record.in_buffer[item.core] || record.recall_held[item.core])
+        if ((record.pending[item.core] && !item.second_read) || record.in_buffer[item.core]
+            || record.recall_held[item.core])
           return -1;
         nc = model.noncoherent_on_link(item.core, item.line);
-        record.pending[item.core] = 1;
-        record.pending_own[item.core] = item.kind == KIND_READ_OWN && !nc;
-        record.inv_seen[item.core] = 0;
         flit.opcode = item.kind == KIND_READ_OWN ? OP_READ_OWN : OP_READ_SHARED;
         request = model.issue(item.core, tag, item.kind, nc, item.line, '0);
       end
@@ -473,8 +477,9 @@ package anchoveta_tb_pkg;
         if (kind == INV_SHARED) begin
           if (record.hold[core] == HOLD_OWNED)
             model.fail($sformatf("shared invalidation of line %h reaches its owner, core %0d", line, core));
-          if (record.pending[core] && !record.pending_own[core])
-            record.inv_seen[core] = 1;
+          foreach (record.reads[core][k])
+            if (record.reads[core][k].kind != KIND_READ_OWN || record.reads[core][k].noncoherent)
+              record.reads[core][k].inv_seen = 1;
           if (record.hold[core] == HOLD_SHARED)
             record.hold[core] = HOLD_NONE;
           if (!record.pending[core]) begin
@@ -487,23 +492,25 @@ package anchoveta_tb_pkg;
           continue;
         end
 
-        // Recall: wait for a pending ownership fill, else answer from the line or the buffer
+        // Recall: answer from the line or the buffer, also beside a second read, else wait for an ownership fill
         recalls++;
-        if (record.pending[core] && record.pending_own[core]) begin
+        if (record.hold[core] == HOLD_OWNED) begin
+          queue_ack(core, txn, 1, line, record.held_version[core], random.between(0, recall_delay_max));
+          record.hold[core] = HOLD_NONE;
+          if (!record.pending_own[core])
+            record.may_own[core] = 0;
+        end
+        else if (record.in_buffer[core]) begin
+          queue_ack(core, txn, 1, line, record.buffer_version[core], random.between(0, recall_delay_max));
+          if (!record.pending_own[core])
+            record.may_own[core] = 0;
+        end
+        else if (record.pending_own[core]) begin
           if (record.recall_held[core])
             model.fail($sformatf("second recall of line %h at core %0d before the first is answered", line, core));
           record.recall_held[core] = 1;
           record.recall_txn[core] = txn;
           recalls_held++;
-        end
-        else if (record.hold[core] == HOLD_OWNED) begin
-          queue_ack(core, txn, 1, line, record.held_version[core], random.between(0, recall_delay_max));
-          record.hold[core] = HOLD_NONE;
-          record.may_own[core] = 0;
-        end
-        else if (record.in_buffer[core]) begin
-          queue_ack(core, txn, 1, line, record.buffer_version[core], random.between(0, recall_delay_max));
-          record.may_own[core] = 0;
         end
         else begin
           if (record.hold[core] == HOLD_SHARED)
@@ -560,8 +567,10 @@ package anchoveta_tb_pkg;
         end
         else begin
           model.config_pending[link] = 0;
-          if (status == RSP_CONFIG_DONE)
+          if (status == RSP_CONFIG_DONE) begin
             model.apply_config(request.config_word);
+            model.check_range_reads(request);
+          end
         end
         return;
       end
@@ -603,7 +612,7 @@ package anchoveta_tb_pkg;
       int core;
       core = request.core;
       record = model.get(request.line);
-      record.pending[core] = 0;
+      record.remove_read(request);
       model.check_read(request, request.version);
 
       if (request.noncoherent) begin
@@ -614,31 +623,34 @@ package anchoveta_tb_pkg;
           void'(model.store(core, request.line));
       end
       else if (request.kind == KIND_READ_SHARED) begin
-        if (record.inv_seen[core]) begin
+        if (request.inv_seen) begin
           use_once++;
         end
         else begin
           model.check_grant(core, request.line, 0, 0);
+          model.check_kept(request, request.version);
           record.hold[core] = HOLD_SHARED;
           record.held_version[core] = request.version;
         end
       end
       else begin
         model.check_grant(core, request.line, 1, 0);
+        model.check_kept(request, request.version);
         record.hold[core] = HOLD_OWNED;
         record.held_version[core] = request.version;
         if (random.chance(store_percent))
           void'(model.store(core, request.line));
-        if (record.recall_held[core]) begin
-          queue_ack(core, record.recall_txn[core], 1, request.line, record.held_version[core],
-                    random.between(0, recall_delay_max));
-          record.hold[core] = HOLD_NONE;
-          record.recall_held[core] = 0;
-          record.may_own[core] = 0;
-        end
       end
-      record.inv_seen[core] = 0;
-      record.pending_own[core] = 0;
+
+      // Answer a held recall once the line is owned, or once no ownership fill is left to wait for
+      if (record.recall_held[core] && (record.hold[core] == HOLD_OWNED || !record.pending_own[core])) begin
+        queue_ack(core, record.recall_txn[core], record.hold[core] == HOLD_OWNED, request.line,
+                  record.held_version[core], random.between(0, recall_delay_max));
+        record.hold[core] = HOLD_NONE;
+        record.recall_held[core] = 0;
+        if (!record.pending_own[core])
+          record.may_own[core] = 0;
+      end
     endfunction
 
     function bit ack_waiting(int core, line_t line);
