@@ -515,6 +515,8 @@ module anchoveta_dir_tb;
   `include "private_reads_during_resize.svh"
   `include "directory_size_after_reset.svh"
   `include "partial_read_restart.svh"
+  `include "range_purge_queued_read.svh"
+  `include "second_read_for_ownership.svh"
 
   // Counterexamples of the protocol models
   `include "recall_crosses_writeback.svh"

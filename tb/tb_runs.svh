@@ -12,6 +12,7 @@
       "reset_mem": run_reset_mem();
       "directed": run_directed();
       "protocol": run_protocol();
+      "ordering": run_ordering();
       "random": run_random();
       default: stop($sformatf("unknown test %s", test_name));
     endcase
@@ -489,6 +490,18 @@
       same_set_spacing();
     if (wanted("miss_behind_held_line"))
       miss_behind_held_line();
+  endtask
+
+  // Requests that meet a range purge or a second read of their own core
+  task automatic run_ordering();
+    memory.latency_min = 10;
+    memory.latency_max = 30;
+    cores.store_percent = 100;
+    reset_both();
+    if (wanted("range_purge_queued_read"))
+      range_purge_queued_read();
+    if (wanted("second_read_for_ownership"))
+      second_read_for_ownership();
   endtask
 
   // +case=NAME runs one directed case alone
