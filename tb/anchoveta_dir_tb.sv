@@ -517,6 +517,8 @@ module anchoveta_dir_tb;
   `include "partial_read_restart.svh"
   `include "range_purge_queued_read.svh"
   `include "second_read_for_ownership.svh"
+  `include "resize_holds_queued_read.svh"
+  `include "link_heads_alternate.svh"
 
   // Counterexamples of the protocol models
   `include "recall_crosses_writeback.svh"

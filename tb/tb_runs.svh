@@ -502,6 +502,10 @@
       range_purge_queued_read();
     if (wanted("second_read_for_ownership"))
       second_read_for_ownership();
+    if (wanted("resize_holds_queued_read"))
+      resize_holds_queued_read();
+    if (wanted("link_heads_alternate"))
+      link_heads_alternate();
   endtask
 
   // +case=NAME runs one directed case alone
