@@ -3,52 +3,52 @@ anchoveta_dir,bench_hit_beats_per_link_cycle,1
 anchoveta_dir,bench_hit_latency_cycles,8
 anchoveta_dir,bench_workload_window_end_ns,2335.8
 anchoveta_dir,bench_workload_window_start_ns,1223.8
-anchoveta_dir,cell_area_um2,9610.1
+anchoveta_dir,cell_area_um2,9616.97
 anchoveta_dir,core_area_um2,515936
 anchoveta_dir,die_area_um2,522327
 anchoveta_dir,excepted_endpoints,1492
 anchoveta_dir,exceptions,18
-anchoveta_dir,hold_slack_ns,0.01006
+anchoveta_dir,hold_slack_ns,0.008926
 anchoveta_dir,max_delays_ns,1.111
 anchoveta_dir,multicycles,17
 anchoveta_dir,period_ns,1.111
-anchoveta_dir,power_mw,606.321
-anchoveta_dir,setup_slack_ns,0.105622
+anchoveta_dir,power_mw,607.117
+anchoveta_dir,setup_slack_ns,0.090261
 anchoveta_dir,synth_cells,32951
 anchoveta_dir,timed_endpoints,76412
-anchoveta_dir,wire_length_um,2.41905e+06
+anchoveta_dir,wire_length_um,2.44323e+06
 anchoveta_dir_eco,bench_hit_beats_per_link_cycle,1
 anchoveta_dir_eco,bench_hit_latency_cycles,8
 anchoveta_dir_eco,bench_workload_window_end_ns,2335.8
 anchoveta_dir_eco,bench_workload_window_start_ns,1223.8
-anchoveta_dir_eco,cell_area_um2,9681.5
+anchoveta_dir_eco,cell_area_um2,9731.83
 anchoveta_dir_eco,core_area_um2,515936
 anchoveta_dir_eco,die_area_um2,522327
-anchoveta_dir_eco,eco_changed_cells_pct,2.35236
+anchoveta_dir_eco,eco_changed_cells_pct,2.86052
 anchoveta_dir_eco,excepted_endpoints,1492
 anchoveta_dir_eco,exceptions,18
-anchoveta_dir_eco,hold_slack_ns,0.01006
+anchoveta_dir_eco,hold_slack_ns,0.008927
 anchoveta_dir_eco,max_delays_ns,1.111
 anchoveta_dir_eco,multicycles,17
 anchoveta_dir_eco,period_ns,1.111
-anchoveta_dir_eco,power_mw,606.323
-anchoveta_dir_eco,setup_slack_ns,0.012516
+anchoveta_dir_eco,power_mw,607.228
+anchoveta_dir_eco,setup_slack_ns,0.031721
 anchoveta_dir_eco,synth_cells,32951
 anchoveta_dir_eco,timed_endpoints,76412
-anchoveta_dir_eco,wire_length_um,2.51594e+06
+anchoveta_dir_eco,wire_length_um,2.53889e+06
 dir_slice,bench_hit_beats_per_link_cycle,1
 dir_slice,bench_hit_latency_cycles,8
 dir_slice,bench_workload_window_end_ns,2335.8
 dir_slice,bench_workload_window_start_ns,1223.8
-dir_slice,cell_area_um2,5774.8
+dir_slice,cell_area_um2,5840.59
 dir_slice,core_area_um2,41356.3
 dir_slice,die_area_um2,43133.5
 dir_slice,excepted_endpoints,54
 dir_slice,exceptions,4
-dir_slice,hold_slack_ns,0.008883
+dir_slice,hold_slack_ns,0.006775
 dir_slice,period_ns,1.111
-dir_slice,power_mw,74.5343
-dir_slice,setup_slack_ns,0.049927
-dir_slice,synth_cells,26882
-dir_slice,timed_endpoints,38801
-dir_slice,wire_length_um,429293
+dir_slice,power_mw,74.5527
+dir_slice,setup_slack_ns,0.054748
+dir_slice,synth_cells,27570
+dir_slice,timed_endpoints,38825
+dir_slice,wire_length_um,443214
