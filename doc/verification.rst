@@ -38,7 +38,8 @@ that names the wrong line or beat, or fails its check, is an error wherever it
 appears. The model keeps, for each line, the versions in the order the cores
 wrote them and the cycle of each write, the version held by memory, and what
 each core holds (nothing, a shared copy, an owned copy, or a private copy
-inside its own range), its writeback buffer and its outstanding read.
+inside its own range), its writeback buffer and its outstanding reads, in the
+order they were sent.
 
 The model also keeps the range table and the directory size in force. A range
 write or a size packet takes effect when its answer arrives. A request that
@@ -62,7 +63,9 @@ Checks
        carry no data. Packets are never interleaved.
    * - read values
      - A read returns a version that was the line's latest at some cycle from
-       its request flit to its last data beat.
+       its request flit to its last data beat. A read that was outstanding
+       beside another read of the same core for the line, and whose fill the
+       core keeps, returns the line's last stored version.
    * - ownership
      - An ownership fill finds no other core holding the line, and a shared
        fill finds no owner unless an invalidation of that read reached the core
@@ -89,6 +92,11 @@ Checks
        memory-domain reset. After a core-domain reset the cores have lost
        everything, memory holds the latest value of every line, and no write
        packet is left incomplete when the ports open.
+   * - range writes
+     - When a range write that sets an entry is answered, no core holds a
+       coherent copy of a line inside the range. A coherent read by a core
+       other than the owner that left the same link ahead of the range write,
+       and is still outstanding then, must not be kept when its fill arrives.
    * - capacity
      - Whenever traffic has drained, the cores hold at most four lines of any
        directory set under the size in force, and no line inside a new range.
@@ -111,14 +119,26 @@ Core and memory agents
 ----------------------
 
 The core agents keep the rules listed in the :doc:`interface` document under
-*Rules for the cores*. A core answers a shared invalidation at once, answers a
-recall from its copy or its writeback buffer (dirty in both cases, as the line
-is held), and holds a recall that meets its pending ownership fill until that
-fill has arrived and been written. A shared fill that an invalidation overtook
-is used once and not kept. Every owned copy, clean or dirty, leaves by a
-writeback, and no request is sent for a line in the writeback buffer. Shared
-copies are dropped without a message. A recall can be answered late (up to a
-run's recall delay), which keeps a tracker busy.
+*Rules for the cores*, with the recall rule that goes with a slice that
+recalls a line also from its own owner. A core answers a shared invalidation
+at once. A core that holds the line owned, or has it in its writeback buffer,
+answers a recall at once and dirty from it, also while a second read of that
+line is outstanding. A core that holds neither and has a read for ownership
+of the line outstanding holds the recall until a fill of the line has arrived
+and been used. It then answers dirty from the line if it owns it, waits for
+the next fill if a read for ownership is still outstanding, and otherwise
+answers clean. Every fill, also that of a second read, is kept as a grant,
+except a shared fill that an invalidation overtook, which is used once and
+not kept. Every owned copy, clean or dirty, leaves by a writeback, and no
+request is sent for a line in the writeback buffer. Shared copies are dropped
+without a message. A recall can be answered late (up to a run's recall
+delay), which keeps a tracker busy.
+
+A directed request can send a second read of a line while a read of the same
+line by the same core is outstanding, and can ask for its request tag. The
+agents keep the outstanding reads of a core for a line in the order sent, and
+a fill completes the read whose tag it carries. Random traffic never sends a
+second read.
 
 The bench grants its response and invalidation credits, one per cycle, once a
 link's first request credit shows that the cluster's ports are open. Credits
@@ -190,6 +210,13 @@ Runs
    * - ``+test=protocol``
      - The thirteen counterexamples of the :doc:`protocol_models`, each as
        the sequence given there, under the same names.
+   * - ``+test=ordering``
+     - Cases ``range_purge_queued_read``, ``second_read_for_ownership``,
+       ``resize_holds_queued_read`` and ``link_heads_alternate``, in order.
+       The design's bench list already holds twelve runs, the most that the
+       sign-off command takes, so this run is given to it as an extra bench
+       of both levels. The sign-off command runs an extra bench only in its
+       coverage and mutants checks, and not at a release.
    * - ``+test=random +seed=N``
      - Random latencies, credit rates, recall delays and mix, a resize and a
        range for one core, all drawn from the seed.
@@ -310,6 +337,37 @@ Runs
        for tracker 4, the memory agent sends nothing more until both beats have
        left the response FIFO, and the memory domain is then reset. Every read
        must return its own four beats.
+   * - ``range_purge_queued_read``
+     - Memory answers every read after 3,000 cycles, and sixteen misses of
+       cores 8 to 15 on link 1 hold the six trackers of slice 2. Core 1's
+       shared read of line 0x4000002 then waits in slice 2 while core 0's
+       range write over lines 0x3FFFFF2 to 0x4000012 follows it on link 0 one
+       cycle later. The same read is then sent with slice 2 idle and the range
+       write one to four cycles behind, and once from behind a full queue of
+       slice 2, so that it is still on its way from dispatch when the range
+       write is taken. Core 1 must keep no copy, and after the range is
+       cleared a read for ownership by core 9 must invalidate nobody.
+   * - ``second_read_for_ownership``
+     - Memory answers every read after 150 cycles. Core 1 sends two reads for
+       ownership of line 0x5C0048, tags 13 and 12, two cycles apart, and core
+       9 a shared read of the line with the second. Then core 9's read
+       follows 200 or 260 cycles later, so that the second read reaches slice
+       0 first, also with a shared second read, and once with core 1's fills
+       held on link 0 while both recalls overtake them. Both of core 1's
+       reads must be answered, with a single writer, and a second read
+       returns the value that core 1 stored after its first fill.
+   * - ``resize_holds_queued_read``
+     - In each slice, core 3 owns and writes a line whose directory set
+       moves at 256 entries. With memory answering after 300 cycles, core 4's
+       miss holds another line of the slice, core 5's read of that line waits
+       at the head of link 0, and core 6's read of the moved line waits behind
+       it when core 12 sends a size packet for 256 entries. Core 6's reads
+       must wait for the resize walk and return core 3's values.
+   * - ``link_heads_alternate``
+     - In each slice, link 1 sends twelve hits back to back and core 2 one hit
+       on link 0 a cycle after the first. Core 2's hit must be answered
+       within the first four, because the slice takes the heads of the two
+       links in turn.
 
 The cases of ``+test=protocol`` follow the steps of the
 :doc:`protocol_models` literally, with core 0 and core 1 on link 0 and core 8
@@ -318,7 +376,12 @@ response credits until the cluster has spent its own. Where it holds an
 acknowledge, the core's answers wait in its agent. A case whose race depends on
 timing fails when the race does not happen, so that a change of timing cannot
 turn it into a test of nothing. The same holds for ``dr2_recall_before_fill``,
-``dr3_out_of_order``, ``dr14_upgrade_recall`` and ``dr15_inv_before_fill``.
+``dr3_out_of_order``, ``dr14_upgrade_recall``, ``dr15_inv_before_fill``,
+``range_purge_queued_read`` (each request must leave its link in the cycle
+given, and the first read must wait for a tracker) and
+``second_read_for_ownership`` (the second read must be answered before core
+9's where it is sent first, and the held fills must meet a recall) and
+``resize_holds_queued_read`` (core 5's reads must wait for core 4's misses).
 
 Running the bench
 -----------------
@@ -326,7 +389,9 @@ Running the bench
 The sign-off command builds the bench with Verilator (``--binary --timing``)
 and runs each entry of the design's bench list from the project's root, with
 ``+period_ns`` for ``clk_core`` added last. ``clk_mem`` always runs at 1.25 ns, starting at a phase that the seed picks.
-A run passes when its last line is ``BENCH PASS``. To run one by hand, build the
+A run passes when its last line is ``BENCH PASS``. Its bench check leaves out
+``+test=ordering``, which you run by hand after a change of the agents, the
+model or the slice's ordering logic. To run one by hand, build the
 same way with ``tb`` and ``tests/cases`` on the include path and call the
 binary with the plusargs of the table.
 
@@ -341,9 +406,9 @@ binary with the plusargs of the table.
    * - ``+seed=N``
      - seed of every random choice, default 1
    * - ``+case=NAME``
-     - in ``directed``, ``protocol``, ``reset_core`` and ``reset_mem``, runs
-       that case alone (``mid_traffic`` names the first part of
-       ``reset_mem``)
+     - in ``directed``, ``protocol``, ``ordering``, ``reset_core`` and
+       ``reset_mem``, runs that case alone (``mid_traffic`` names the first
+       part of ``reset_mem``)
    * - ``+trace``
      - prints every flit on the core and memory links
    * - ``+period_ns=T``
@@ -393,9 +458,11 @@ when it fails there for the planted fault.
 Results
 -------
 
-All twelve runs pass against the current RTL and take about 5 s of
-simulation together. Line coverage, last measured at the first landing, is
-98%.
+All twelve runs of the bench list and ``+test=ordering`` pass against the
+current RTL. The twelve take about 5 s of simulation together, and
+``+test=ordering`` takes about 1 s for 22 us of simulated time. The coverage
+check of the top reaches 99.6% of the lines and 99.4% of the branches with
+the bench list alone.
 
 .. list-table::
    :header-rows: 1
@@ -416,11 +483,18 @@ simulation together. Line coverage, last measured at the first landing, is
 
 The mutants check catches 28 of 30 mutants drawn over all modules (at least
 26 needed) and 17 of 20 in control logic (at least 14), in a mutants run of
-the top after the case ``directory_replacement_order`` was added. That case
-catches one former survivor. The five that remain change no output, or change
-one that the specification leaves free, as argued below. The arguments were
-checked by running all twelve runs on a copy of the RTL with all five
-mutations applied by hand, which passed, but they are not proved.
+the top with ``+test=ordering`` as its extra bench, after the range purge
+took the queued requests first and a read that finds its own core as the
+owner began to recall the line. Counted over the bench list alone, as at a
+release, it catches 27 of 30 and 16 of 20. The draw of that RTL holds two
+mutants that the bench list leaves alive, one in the new logic and one in
+the link pointer, and the cases ``resize_holds_queued_read`` and
+``link_heads_alternate`` were added to catch them. The case
+``directory_replacement_order`` catches one survivor of an earlier run. The
+five that remain change no output, or change one that the specification
+leaves free, as argued below. The arguments were checked by running all
+twelve runs on a copy of the RTL with all five mutations applied by hand,
+which passed, but they are not proved.
 
 .. list-table::
    :header-rows: 1
@@ -428,10 +502,11 @@ mutations applied by hand, which passed, but they are not proved.
 
    * - survivor
      - status
-   * - ``slice_walker.sv`` line 98, ``row`` cleared while ``start`` is low
+   * - ``slice_walker.sv`` line 104, ``row`` cleared while ``start`` is low
      - Equivalent. The mutant clears ``row`` in the walker's first idle cycle
        after a walk instead of at the next ``walk_start``. The row is read only
-       while the walker steps, and every walk still begins at row 0 unless
+       while the walker steps, and not in the ``EARLY`` state that a range
+       purge passes through first, so every walk still begins at row 0 unless
        ``start`` arrives in that first idle cycle. It never does, because the
        configuration unit registers ``walk_done``, answers the packet and takes
        another before it sends ``walk_start``, which the slice registers again.
@@ -461,6 +536,19 @@ mutations applied by hand, which passed, but they are not proved.
        way 0 to a new owner, and allocates a fifth line. The tree must then
        evict way 2. With the mutant in slice 0, that slice evicts the new
        owner's line and the run fails.
+   * - ``dir_slice.sv`` line 226, ``purge_mark`` without ``!walk_resize_q``
+     - Caught by case ``resize_holds_queued_read`` in ``+test=ordering``. The
+       mutant counts the queued requests as early on a resize walk as well,
+       so a coherent read that waits in the slice when the walk starts issues
+       under the new size before the walker has removed the line's entry
+       under the old one. In slice 3, core 6 then reads the cache's stale
+       copy while core 3 still owns the line, and the run fails on the read
+       value and ownership checks.
+   * - ``slice_pipeline.sv`` line 1191, ``link_pointer`` stuck at 1
+     - Caught by case ``link_heads_alternate`` in ``+test=ordering``. With the
+       pointer stuck, link 1's head wins every issue slot in which it is
+       eligible, so core 2's hit on link 0 waits for all twelve hits of link 1
+       and the run fails.
    * - ``memory_chain_stage.sv`` line 46, column 1 pointer moved while locked
      - Equivalent. While a write packet holds the stage, only its source can be
        granted. Its first beat was taken unlocked and set the pointer past that
@@ -481,7 +569,10 @@ simulator. Three new cases fail on their mutant and pass on the RTL. The
 mutants check, run again with the new cases (``--only bench,coverage,mutants``
 after ``v1.0``), catches those three and leaves four survivors, each argued
 equivalent below. The arguments were checked by running all twelve runs on
-hand-mutated copies, but they are not proved.
+hand-mutated copies, but they are not proved. After the range purge and the
+recall of an owner's own read were added to the RTL, the check, with
+``+test=ordering`` as its extra bench, catches 28 of 30 and 18 of 20 and
+leaves the same four survivors, whose lines moved with the new code.
 
 .. list-table::
    :header-rows: 1
@@ -513,13 +604,13 @@ hand-mutated copies, but they are not proved.
        the pair after way 2 has been used last. The fifteenth miss of the new
        case does, and must evict way 3. The mutant evicts way 2 in every slice,
        and the line it held is read from memory again.
-   * - ``slice_pipeline.sv`` line 1086, ``s5_walk_stall`` reset to 1
+   * - ``slice_pipeline.sv`` line 1089, ``s5_walk_stall`` reset to 1
      - Equivalent. The register is loaded in every cycle out of reset, so the
        reset value lasts only until the first edge after reset. The walker
        reads it only with a walk step valid in stage 5, and ``s5_valid`` is
        also reset. No operation reaches stage 5 before the array clear has
        ended 256 cycles later.
-   * - ``slice_walker.sv`` line 98, the ``IDLE`` case match taken as true in
+   * - ``slice_walker.sv`` line 104, the ``IDLE`` case match taken as true in
        the logic of ``size``
      - Equivalent. The mutant loads ``size`` on ``start`` with
        ``start_resize`` in any state, not only when the next state is
@@ -541,7 +632,7 @@ hand-mutated copies, but they are not proved.
        step. The step is issued, but the link is marked in flight and nothing
        retires it, so that link of the slice stalls. Core 3's first private
        read is never answered and the run stops at the request timeout.
-   * - ``slice_pipeline.sv`` line 1293, ``d1_rsp_array`` without reset
+   * - ``slice_pipeline.sv`` line 1296, ``d1_rsp_array`` without reset
      - Equivalent. At the first edge of a core-domain reset the register takes
        one more value from the data stage, and 0 from the second edge on,
        because the data sequence is reset at the first. It only raises the
