@@ -209,14 +209,14 @@ Runs
      - The other cases of the design review, in order.
    * - ``+test=protocol``
      - The thirteen counterexamples of the :doc:`protocol_models`, each as
-       the sequence given there, under the same names.
+       the sequence given there, under the same names, then the cases of
+       ``+test=ordering``.
    * - ``+test=ordering``
      - Cases ``range_purge_queued_read``, ``second_read_for_ownership``,
        ``resize_holds_queued_read`` and ``link_heads_alternate``, in order.
        The design's bench list already holds twelve runs, the most that the
-       sign-off command takes, so this run is given to it as an extra bench
-       of both levels. The sign-off command runs an extra bench only in its
-       coverage and mutants checks, and not at a release.
+       sign-off command takes, so ``+test=protocol`` runs these cases too,
+       and this run serves to run them alone.
    * - ``+test=random +seed=N``
      - Random latencies, credit rates, recall delays and mix, a resize and a
        range for one core, all drawn from the seed.
@@ -389,9 +389,7 @@ Running the bench
 The sign-off command builds the bench with Verilator (``--binary --timing``)
 and runs each entry of the design's bench list from the project's root, with
 ``+period_ns`` for ``clk_core`` added last. ``clk_mem`` always runs at 1.25 ns, starting at a phase that the seed picks.
-A run passes when its last line is ``BENCH PASS``. Its bench check leaves out
-``+test=ordering``, which you run by hand after a change of the agents, the
-model or the slice's ordering logic. To run one by hand, build the
+A run passes when its last line is ``BENCH PASS``. To run one by hand, build the
 same way with ``tb`` and ``tests/cases`` on the include path and call the
 binary with the plusargs of the table.
 
@@ -483,10 +481,9 @@ the bench list alone.
 
 The mutants check catches 28 of 30 mutants drawn over all modules (at least
 26 needed) and 17 of 20 in control logic (at least 14), in a mutants run of
-the top with ``+test=ordering`` as its extra bench, after the range purge
+the top whose bench held the ordering cases, after the range purge
 took the queued requests first and a read that finds its own core as the
-owner began to recall the line. Counted over the bench list alone, as at a
-release, it catches 27 of 30 and 16 of 20. The draw of that RTL holds two
+owner began to recall the line. The draw of that RTL holds two
 mutants that the bench list leaves alive, one in the new logic and one in
 the link pointer, and the cases ``resize_holds_queued_read`` and
 ``link_heads_alternate`` were added to catch them. The case
@@ -570,8 +567,8 @@ mutants check, run again with the new cases (``--only bench,coverage,mutants``
 after ``v1.0``), catches those three and leaves four survivors, each argued
 equivalent below. The arguments were checked by running all twelve runs on
 hand-mutated copies, but they are not proved. After the range purge and the
-recall of an owner's own read were added to the RTL, the check, with
-``+test=ordering`` as its extra bench, catches 28 of 30 and 18 of 20 and
+recall of an owner's own read were added to the RTL, the check, with the
+ordering cases in its bench, catches 28 of 30 and 18 of 20 and
 leaves the same four survivors, whose lines moved with the new code.
 
 .. list-table::

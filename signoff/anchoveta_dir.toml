@@ -91,11 +91,3 @@ to_ns = "workload_window_end_ns"
 [[mutants.keep]]
 module = "clock_gate"
 reason = "the wrapper only instantiates the kit's clock-gate cell, whose latch and gate are not the project's logic"
-
-# The ordering run of the testbench, which the bench list of twelve has no room for
-[[extra_bench]]
-top = "anchoveta_dir_tb"
-files = ["model/anchoveta_model_pkg.sv", "tb/anchoveta_tb_pkg.sv", "tb/anchoveta_dir_tb.sv"]
-inc = ["tb", "tests/cases"]
-timescale = "1ns/1ps"
-plusargs = ["+test=ordering"]

@@ -63,11 +63,3 @@ to_ns = "workload_window_end_ns"
 scheme = "static"
 from = ["slice_id"]
 reason = "slice_id is tied to a constant at the top and never changes"
-
-# The ordering run of the testbench, which the bench list of twelve has no room for
-[[extra_bench]]
-top = "anchoveta_dir_tb"
-files = ["rtl/top/anchoveta_dir.sv", "rtl/top/async_fifo.sv", "rtl/top/config_unit.sv", "rtl/top/credit_counter.sv", "rtl/top/credit_grant.sv", "rtl/top/invalidation_buffer.sv", "rtl/top/invalidation_merge.sv", "rtl/top/link_dispatch.sv", "rtl/top/link_ingress.sv", "rtl/top/memory_bridge.sv", "rtl/top/memory_chain_stage.sv", "rtl/top/memory_port.sv", "rtl/top/range_table.sv", "rtl/top/reset_control.sv", "rtl/top/response_buffer.sv", "rtl/top/response_merge.sv", "rtl/top/round_robin_arbiter.sv", "rtl/top/sync_fifo.sv", "model/anchoveta_model_pkg.sv", "tb/anchoveta_tb_pkg.sv", "tb/anchoveta_dir_tb.sv"]
-inc = ["tb", "tests/cases"]
-timescale = "1ns/1ps"
-plusargs = ["+test=ordering"]

@@ -490,6 +490,9 @@
       same_set_spacing();
     if (wanted("miss_behind_held_line"))
       miss_behind_held_line();
+
+    // Run the ordering cases too, since the bench list has room for no more runs
+    run_ordering();
   endtask
 
   // Requests that meet a range purge or a second read of their own core
