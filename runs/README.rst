@@ -436,3 +436,29 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - 0 (router), DRC clean on sampled windows
      - 53,323 cells, 9,610.1 um2; revision 54,286, 9,681.5 um2
      - release_1_1.rst
+   * - layouts of the coherence repair
+     - all three
+     - working tree of ``94f718c``
+     - ``make signoff-layout``; whole sign-off of ``dir_slice`` (SIGNOFF
+       PASS) and ``anchoveta_dir`` (OPEN on the area goal), revision by
+       ``--only`` runs; all with ``--record``
+     - +54.7 slice, +90.3 top, +31.7 revision
+     - 0
+     - +6.8 slice, +8.9 top and revision
+     - 0
+     - 0 (router), DRC clean on sampled windows
+     - 53,663 cells, 9,617.0 um2; revision 54,920, 9,731.8 um2
+     - release_1_2.rst
+   * - release 1.2
+     - all three
+     - ``223dfc1`` (layouts built on ``372f3e8``, equal inputs)
+     - ``make release`` on a clean clone: ``dir_slice`` SIGNOFF PASS,
+       ``anchoveta_dir`` SIGNOFF FAIL on the open area goal alone; the
+       revision and the own checks still running when recorded
+     - +54.7 slice, +90.3 top
+     - 0
+     - +6.8 slice, +8.9 top
+     - 0
+     - 0 (router), DRC clean on sampled windows
+     - 53,663 cells, 9,617.0 um2
+     - release_1_2.rst

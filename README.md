@@ -52,79 +52,99 @@ and the revision is made by the same ECO script with a higher setup aim
 of cell area is missed by 10 um2 in the base and 81 um2 in the revision and
 stands in signoff/pending. See *Status*.
 
+### Release 1.2
+
+Release 1.2 is commit 223dfc1. Rebuild it the same way, from a clean clone of
+that commit with an empty `build/`, by `make release`
+([runs/release_1_2.rst](runs/release_1_2.rst)). In that run `dir_slice`
+ended SIGNOFF PASS, and `anchoveta_dir` passed every check but the goal of at
+most 9,600 um2 of cell area, which stands open in signoff/pending, so it is
+not signed off. The revision's release run and the own checks were still
+running when this README was written; the revision's figures below come from
+the working build of 94f718c, whose layouts are byte-identical.
+
+Release 1.2 mends two coherence defects in the slice, and all three layouts
+are built again from its RTL, frozen at 94f718c. A range purge now takes the
+requests that were already in a slice before it reads the directory, so it
+removes the entries that they allocate. A read that finds the line owned by
+its own core, a second read of that core, now recalls the line from it, and
+a core that holds a line owned answers a recall at once, so the second read
+no longer deadlocks behind a recall. The rules for the cores in
+[doc/interface.rst](doc/interface.rst) change with it, and the message model
+checks them with second reads. The revision's sign-off takes its own limits,
+whose core-link entry is the 555 ps budget. The interface document also
+corrects one crossing figure and the note on valids before the first credit.
+
 ## Targets and results
 
-Figures come from the release 1.1 run on commit c9f7e70 unless the last
-column names another. The slice is byte for byte release 1.0's, so its rows
-stand as measured there.
+Figures come from the release 1.2 run on commit 223dfc1 unless the last
+column names another.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core period, slice | 1.111 ns at SS | setup +49.9 ps, hold +8.9 ps, every mode and corner | release, `dir_slice` |
-| clk_core and clk_mem, top | 1.111 ns and 1.250 ns at SS | setup +105.6 ps, hold +10.1 ps, every slack item passes (slices by their views) | release, `anchoveta_dir` |
-| the same after the late change (555 ps core links) | as above | setup +12.5 ps, hold +10.1 ps, 48 of 48 slack items (release 1.0: +13.2 ps) | release, `anchoveta_dir_eco` |
-| flat timing across the hierarchy | no negative slack | base: setup +33.3 ps, hold +15.9 ps (SS), +10.1 ps (FF); revision: setup +28.7 ps, hold +14.9 ps (SS), +9.2 ps (FF) | own flat timing (`make checks`, `make checks-eco`), release |
+| clk_core period, slice | 1.111 ns at SS | setup +54.7 ps, hold +6.8 ps, every mode and corner | release, `dir_slice` |
+| clk_core and clk_mem, top | 1.111 ns and 1.250 ns at SS | setup +90.3 ps, hold +8.9 ps, every slack item passes (slices by their views) | release, `anchoveta_dir` |
+| the same after the late change (555 ps core links) | as above, with the core-link ports held to 555 ps by the revision's own limits | setup +31.7 ps, hold +8.9 ps, 48 of 48 slack items | working build, `anchoveta_dir_eco` (`--only` runs) |
+| flat timing across the hierarchy | no negative slack | base: setup +42.6 ps, hold +15.8 ps (SS), +10.1 ps (FF); revision: not yet run for release 1.2 | own flat timing (`make checks`, `make checks-eco`), working build of 94f718c |
 | slew, capacitance, fanout | Liberty and SDC limits | pass in the base (electrical, 13 of 13) | release |
 | hit latency without contention | at most 9 cycles | 8 cycles | bench `+test=latency`, release |
 | hit data per link | 1 beat per link per cycle | 1.000 (spread over slices; one slice alone reaches 0.4) | bench `+test=workload`, release |
-| SLVT share | at most 28% of cells | slice 3.0%, top 10.2%, revision 10.1% | slice from release 1.0; top and revision counted in their DEFs as `make checks` does |
-| clock skew, all sinks | at most 5% of the period (aim 52.8 ps for clk_core) | top clk_core 48.7 ps (SS), 32.4 ps (FF); slice clk_core 30.7 ps | own flat timing (`make checks`), release |
-| partition utilization | 53% | 52.1% | release 1.0 (slice unchanged) |
+| SLVT share | at most 28% of cells | slice 1.1%, top 8.6%, revision not yet counted | counted in the DEFs as `make checks` does, working build of 94f718c |
+| clock skew, all sinks | at most 5% of the period (aim 52.8 ps for clk_core) | top clk_core 44.5 ps (SS), 34.1 ps (FF); slice clk_core 33.0 ps | own flat timing (`make checks`), working build of 94f718c |
+| partition utilization | 53% | 52.2% | release |
 | channels between partitions | at most 12 um | 11.988 um | release 1.0 (floorplan unchanged) |
 | top aspect | 1.0 to 1.6 | 1.582 (909.09 x 574.56 um) | release |
 | outline | slice at most 43,140 um2, top at most 522,330 um2 | 43,133.5 um2 and 522,327 um2 | release (goals) |
 | routing layers | slice to M6, top to M7 | as required | release |
-| static IR drop | 3% per rail, 1.5% per level | top 1.20% (VDD) and 1.23% (VSS) at the slices; 1.43% and 1.48% from bumps to cells | release (ir, `make checks`) |
-| slice size | about 26,000 cells (estimate) | 26,882 cells at synthesis with TRACKERS = 6 | release |
-| top size | about 15,000 cells (estimate) | 32,951 cells at synthesis, 53,323 placed; the plan sets about 33,000, because its storage alone is about 15,000 registers | release |
-| top cells (goal of release 1.1) | at most 56,000 placed cells | 53,323 (revision 54,286) | release (goals) |
-| top cell area (goal of release 1.1) | at most 9,600 um2 | 9,610.1 um2 (revision 9,681.5 um2): not met, pending | release (goals) |
-| late change: cells added or moved | at most 8% of the top's | 2.35% (963 added and 314 moved of 54,286 placed cells; 132 resized) | release (frozen, goals) |
-| late change: clock tree | unchanged | 0 clock cells changed (1,836 held) | release (frozen), ECO log |
-| DRC and LVS | no class beyond a stock block's | pass in both revisions of the top (DRC on 1,056 of 5,278 sampled windows) and in the slice | release |
-| hand-off views | both revisions | built, and read back: abstracts against the floorplans, 16 port arcs per corner within the 3.0 ps bound | `make check-handoff` in the release build |
-| sign-off verdict | SIGNOFF PASS at every level | `dir_slice` SIGNOFF PASS with the release bars; `anchoveta_dir` and `anchoveta_dir_eco` FAIL on the open area goal alone | release |
+| static IR drop | 3% per rail, 1.5% per level | top 1.20% (VDD) and 1.23% (VSS) at the slices; 1.44% and 1.49% from bumps to cells | release (ir), `make checks` in the working build of 94f718c |
+| slice size | about 26,000 cells (estimate) | 27,570 cells at synthesis with TRACKERS = 6, the fewest allowed | release |
+| top size | about 15,000 cells (estimate) | 32,951 cells at synthesis, 53,663 placed; the plan sets about 33,000, because its storage alone is about 15,000 registers | release |
+| top cells (goal of release 1.1) | at most 56,000 placed cells | 53,663 (revision 54,920) | release (goals) |
+| top cell area (goal of release 1.1) | at most 9,600 um2 | 9,617.0 um2 (revision 9,731.8 um2): not met, pending | release (goals) |
+| late change: cells added or moved | at most 8% of the top's | 2.86% (1,257 added and 314 moved of 54,920 placed cells; 138 resized) | working build (frozen, goals) |
+| late change: clock tree | unchanged | 0 clock cells changed (1,562 held) | working build (frozen), ECO log |
+| DRC and LVS | no class beyond a stock block's | pass in the base top (DRC on 1,056 of 5,278 sampled windows) and in the slice; the revision still running | release |
+| hand-off views | both revisions | built, and read back: abstracts against the floorplans, 16 port arcs per corner within the 3.0 ps bound | `make check-handoff` in the working build of 94f718c, whose DEF, netlists and SPEF are byte-identical to the release build's |
+| sign-off verdict | SIGNOFF PASS at every level | `dir_slice` SIGNOFF PASS with the release bars; `anchoveta_dir` FAIL on the open area goal alone; `anchoveta_dir_eco` still running | release |
 
 ## Status
 
 Release 1.0 closed with every level and the revision by ECO passing sign-off
-with the release bars from a clean checkout. Release 1.1 changes the top's
-base layout and makes the revision again on it; the slice is release 1.0's,
-byte for byte. The state of its run is in *Targets and results* and in
-[runs/release_1_1.rst](runs/release_1_1.rst). Every own check fails on its
+with the release bars from a clean checkout. Release 1.1 changed the top's
+base layout. Release 1.2 changes the slice's RTL, so all three layouts are
+built again, and its run is in *Targets and results* and in
+[runs/release_1_2.rst](runs/release_1_2.rst). Every own check fails on its
 bad input (`make check-cases`, ten cases, release 1.0).
 
-After release 1.0, three directed cases were added for survivors of the
-slice's mutants run and one for the directory size after a core-domain reset.
-With them the bench, coverage and mutants checks pass on both levels
-(`--only bench,coverage,mutants`), and the slice's survivors fall from seven
-to four, each argued equivalent in [doc/verification.rst](doc/verification.rst).
+Release 1.2, item by item:
 
-Release 1.1, item by item:
-
-- Spine repeaters: in the base. The placer keeps no repairs, `repair_design`
-  cuts no wire over 200 um (derived in the specification, Floorplan, *Spine
-  repeaters*), and the buses into the slices get planned taps and chains.
-  Placed cells 53,323 (goal met), cell area 9,610 um2 (goal missed by 10 um2
-  after three attempts, pending with its cause).
-- Off-spine buffers, hold buffers and resized cells: each traced to the step
-  that makes it. The hold buffers were excess at their cause, the scan order,
-  and fell from 4,763 to 469; the other groups are needed by their paths.
-- `clk_core` skew margin: 48.7 ps at the slow corner and 32.4 ps at the fast
-  one against the aim of 52.8 ps, but the margin rests on where the slice
-  pins land in the tree, not on a balance step of the project's own.
-- The revision by ECO: the same script on the new base, 2.35% of the cells
-  changed, clock tree unchanged, equivalent to the frozen RTL. Its settings
-  aim setup repair higher (30 ps), because the run on 93679f7 with the former
-  settings missed setup by 0.5 ps on a memory response input
-  ([runs/eco_first.rst](runs/eco_first.rst)).
-- Timing: setup no worse at any level and in flat timing, but for the
-  revision's sign-off setup, +12.5 ps against +13.2 ps (a memory response
-  input); flat hold is lower on core link input paths (base 5.9 ps at the
-  slow corner, revision 0.9 ps at the fast one and 8.3 ps at the slow one).
-- Hand-off: the slice's constraints go out standalone, with the port
-  reference register written out.
-- This README names the commits of both releases and how to rebuild them.
+- Range purge: the requests that were in a slice's queues when a range purge
+  started are taken before it reads the directory, so no core but the owner
+  keeps a coherent copy or a directory entry inside the range once the range
+  write is answered. Case `range_purge_queued_read` fails on the former RTL
+  and passes.
+- Second read for ownership: a read that finds the line owned by its own core
+  recalls it, and a core that holds a line owned answers a recall at once, so
+  both reads are answered with the data intact. Case
+  `second_read_for_ownership` deadlocks under the former rules and passes.
+  The message model checks the mended protocol with second reads, and the
+  three rules that it needed are in the rules for the cores and the
+  integration notes.
+- Both cases, and two that catch mutants of the new logic, run in
+  `+test=protocol` (and alone in `+test=ordering`), since the bench list
+  holds the most runs that the sign-off command takes.
+- The revision's sign-off includes `signoff/anchoveta_dir_eco.limits.toml`,
+  whose core-link entry is 555 ps, so its constraint check holds the core
+  links to that budget.
+- Layouts: the slice has 27,570 cells at synthesis (26,882 before) and the
+  same floorplan. Setup is lower at the top (+90.3 ps against +105.6 ps) and
+  higher in the revision (+31.7 ps against +12.5 ps); hold is +6.8 ps in the
+  slice and +8.9 ps at the top (release 1.1: +8.9 and +10.1 ps). No ECO
+  script or metal change of an earlier layout is left unused.
+- The interface document corrects the memory response to core response
+  figure and the note on valids before the first credit, and fills gaps on
+  credits, crossings, walks, ignored bits and recall answers; the
+  specification lists the cache's pseudo-LRU updates.
 
 Open, and watched:
 
@@ -132,8 +152,9 @@ Open, and watched:
   repeaters stand about 140 um of wire apart, against the 200 um of least
   delay, because `repair_design` buffers the drivers' own nets and splits
   about 1,100 chain wires on the global routes.
-- The skew margin at the slow corner (4.1 ps). Any rebuild of the base that
-  changes a clock tree or the slice's timing views must check it again.
+- The `clk_core` skew margin (44.5 ps against the aim of 52.8 ps) rests on
+  where the slice pins land in the tree, not on a balance step of the
+  project's own.
 - DRC is sampled at each level.
 - Paths through the SRAMs rest on their typical-only timing views and are
   estimates, and so are the SRAMs' power and IR figures.
@@ -146,8 +167,8 @@ Known limits of the design as released:
 - The memory bridge grants each slice one request flit of credit, so a slice's
   memory write takes about 20 cycles.
 - The spine is sized by its 2,500 bus wires, not by its cells, so its rows are
-  mostly empty. The top's own rows, outside the slices, hold 9,610 um2 of
-  cells in about 170,900 um2 of core (6%, release 1.1), and those of the east
+  mostly empty. The top's own rows, outside the slices, hold 9,617 um2 of
+  cells in about 170,900 um2 of core (6%, release 1.2), and those of the east
   strip north and south of the spine hold none (layout picture above).
 - A slice issues an operation that uses its data array at most every three to
   four cycles, so its peak rate is one line every four cycles.
