@@ -453,12 +453,12 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - all three
      - ``223dfc1`` (layouts built on ``372f3e8``, equal inputs)
      - ``make release`` on a clean clone: ``dir_slice`` SIGNOFF PASS,
-       ``anchoveta_dir`` SIGNOFF FAIL on the open area goal alone; the
-       revision and the own checks still running when recorded
-     - +54.7 slice, +90.3 top
+       ``anchoveta_dir`` and ``anchoveta_dir_eco`` SIGNOFF FAIL on the open
+       area goal alone; ``make checks`` and ``make checks-eco`` pass
+     - +54.7 slice, +90.3 top, +31.7 revision
      - 0
-     - +6.8 slice, +8.9 top
+     - +6.8 slice, +8.9 top and revision
      - 0
      - 0 (router), DRC clean on sampled windows
-     - 53,663 cells, 9,617.0 um2
+     - 53,663 cells, 9,617.0 um2; revision 54,920, 9,731.8 um2
      - release_1_2.rst

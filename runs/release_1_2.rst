@@ -237,10 +237,89 @@ clean.
 ``anchoveta_dir_eco``
 ~~~~~~~~~~~~~~~~~~~~~
 
-The revision's release run, and ``make checks`` and ``make checks-eco`` after
-it, were still running when this record was committed. Its figures above
-come from the working build's ``--only`` runs, which passed placement,
-frozen, slack, power and routing, and failed only the open cell-area goal.
+The revision is made by the same ECO script and settings. Its log in the
+first call of the run:
+
+.. code-block:: text
+
+   eco anchoveta_dir: 1562 clock cells held
+   eco anchoveta_dir: 314 port cells moved to the south edge
+   eco anchoveta_dir: 956 cells added, 138 resized, 176 moved, 1837 nets unrouted
+   eco anchoveta_dir: round 2, setup WNS 2.8 ps, hold WNS 10.4 ps, 0 slew and capacitance misses
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 50 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  crossings    6 of 6 items passed, 161 s
+   PASS  bench        16 of 16 items passed, 189 s
+   PASS  equiv        6 of 6 items passed, 209 s
+   PASS  placement    4 of 4 items passed, 211 s
+   PASS  design       14 of 14 items passed, 231 s
+   PASS  coverage     3 of 3 items passed, 273 s
+   PASS  frozen       4 of 4 items passed, 392 s
+   PASS  parasitics   3 of 3 items passed, 411 s
+   PASS  electrical   13 of 13 items passed, 412 s
+   PASS  slack        48 of 48 items passed, 477 s
+   PASS  corners      11 of 11 items passed, 479 s
+   PASS  grid         7 of 7 items passed, 538 s
+   PASS  gatesim      24 of 24 items passed, 706 s
+   PASS  rtl          6 of 6 items passed, 738 s
+   PASS  power        4 of 4 items passed, 902 s
+   PASS  macros       7 of 7 items passed, 905 s
+   PASS  mutants      3 of 3 items passed, 1232 s
+   PASS  clocks       16 of 16 items passed, 1338 s
+   PASS  exceptions   3 of 3 items passed, 1338 s
+   PASS  constrained  19 of 19 items passed, 1338 s
+   PASS  sdc          21 of 21 items passed, 1340 s
+   PASS  ir           2 of 2 items passed, 1840 s
+   PASS  lvs          7 of 7 items passed, 1858 s
+   PASS  routing      5 of 5 items passed, 3154 s
+   PASS  drc          3 of 3 items passed, 4266 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail cell_area_um2: 9731.8 (at most 9600) [open: 9,681.4 um2 of cells in the revision of release 1.1 against ...
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL anchoveta_dir_eco (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+
+The revision fails only the open goal ``cell_area_um2``. Setup is +31.7 ps
+(a memory response input), hold +8.9 ps, power 607.2 mW, and 2.86% of the
+top's cells are added or moved (1,257 added, 314 moved of 54,920; at most
+8%).
+
+The revision's configuration now includes its own limits, so its
+constraint check holds every core-link port to the 555 ps budget. In the
+run's effective constraints at each corner, all ``core0_*`` and ``core1_*``
+inputs and outputs have a delay of 0.555 ns for setup and 0 ns for hold, and
+the items ``input_delay/func`` and ``output_delay/func`` of the ``sdc`` check
+pass at the three corners. The slack items that end on the core links are:
+
+.. code-block:: text
+
+   hold/func/SS          0.019714 ns, core0_ack_data[68] to u_ingress0.port_ack_data[68]$_DFF_P_/D
+   output_hold/func/SS   0.19815 ns, u_ingress1.u_ack_credit.credit$_DFF_P_/QN to core1_ack_credit
+   setup/func/FF         0.24742 ns, core0_req_opcode[0] to u_ingress0.port_flit[174]$_DFF_P_/D
+   output_setup/func/FF  0.25825 ns, u_response_merge1.rsp_data[43]$_DFF_P_/QN to core1_rsp_data[43]
+
+At the slow corner the worst setup and output setup paths end on the memory
+link (+31.7 ps and +91.0 ps), so every core-link path has more slack there.
+
+Own checks
+~~~~~~~~~~
+
+``make checks`` and ``make checks-eco`` pass in the release build: floorplan
+and pins, scan shift of all 20 chains, four-state reset, flat timing and the
+targets. Flat timing, slow setup, slow hold and fast hold: base +42.6, +15.8,
++10.1 ps; revision +41.3, +15.8, +10.1 ps. ``clk_core`` skew over every sink
+44.5 ps at the slow corner and 34.1 ps at the fast one, SLVT 8.6% in the base
+and 9.2% in the revision, IR drop from bumps to cells 1.44% (VDD) and 1.49%
+(VSS). ``make check-handoff`` passed in the working build: the abstracts
+against the floorplans, and 16 port arcs per corner and revision within
+3.0 ps of the routed timing.
 
 What was not checked
 --------------------

@@ -57,11 +57,9 @@ stands in signoff/pending. See *Status*.
 Release 1.2 is commit 223dfc1. Rebuild it the same way, from a clean clone of
 that commit with an empty `build/`, by `make release`
 ([runs/release_1_2.rst](runs/release_1_2.rst)). In that run `dir_slice`
-ended SIGNOFF PASS, and `anchoveta_dir` passed every check but the goal of at
-most 9,600 um2 of cell area, which stands open in signoff/pending, so it is
-not signed off. The revision's release run and the own checks were still
-running when this README was written; the revision's figures below come from
-the working build of 94f718c, whose layouts are byte-identical.
+ended SIGNOFF PASS, and both revisions of the top passed every check but the
+goal of at most 9,600 um2 of cell area, which stands open in signoff/pending,
+so they are not signed off. `make checks` and `make checks-eco` passed.
 
 Release 1.2 mends two coherence defects in the slice, and all three layouts
 are built again from its RTL, frozen at 94f718c. A range purge now takes the
@@ -84,28 +82,28 @@ column names another.
 |---|---|---|---|
 | clk_core period, slice | 1.111 ns at SS | setup +54.7 ps, hold +6.8 ps, every mode and corner | release, `dir_slice` |
 | clk_core and clk_mem, top | 1.111 ns and 1.250 ns at SS | setup +90.3 ps, hold +8.9 ps, every slack item passes (slices by their views) | release, `anchoveta_dir` |
-| the same after the late change (555 ps core links) | as above, with the core-link ports held to 555 ps by the revision's own limits | setup +31.7 ps, hold +8.9 ps, 48 of 48 slack items | working build, `anchoveta_dir_eco` (`--only` runs) |
-| flat timing across the hierarchy | no negative slack | base: setup +42.6 ps, hold +15.8 ps (SS), +10.1 ps (FF); revision: not yet run for release 1.2 | own flat timing (`make checks`, `make checks-eco`), working build of 94f718c |
+| the same after the late change (555 ps core links) | as above, with the core-link ports held to 555 ps by the revision's own limits | setup +31.7 ps, hold +8.9 ps, 48 of 48 slack items | release, `anchoveta_dir_eco` |
+| flat timing across the hierarchy | no negative slack | base: setup +42.6 ps, hold +15.8 ps (SS), +10.1 ps (FF); revision: setup +41.3 ps, hold +15.8 ps (SS), +10.1 ps (FF) | own flat timing (`make checks`, `make checks-eco`), release |
 | slew, capacitance, fanout | Liberty and SDC limits | pass in the base (electrical, 13 of 13) | release |
 | hit latency without contention | at most 9 cycles | 8 cycles | bench `+test=latency`, release |
 | hit data per link | 1 beat per link per cycle | 1.000 (spread over slices; one slice alone reaches 0.4) | bench `+test=workload`, release |
-| SLVT share | at most 28% of cells | slice 1.1%, top 8.6%, revision not yet counted | counted in the DEFs as `make checks` does, working build of 94f718c |
-| clock skew, all sinks | at most 5% of the period (aim 52.8 ps for clk_core) | top clk_core 44.5 ps (SS), 34.1 ps (FF); slice clk_core 33.0 ps | own flat timing (`make checks`), working build of 94f718c |
+| SLVT share | at most 28% of cells | slice 1.1%, top 8.6%, revision 9.2% | counted in the DEFs as `make checks` does, release |
+| clock skew, all sinks | at most 5% of the period (aim 52.8 ps for clk_core) | top clk_core 44.5 ps (SS), 34.1 ps (FF); slice clk_core 33.0 ps | own flat timing (`make checks`), release |
 | partition utilization | 53% | 52.2% | release |
 | channels between partitions | at most 12 um | 11.988 um | release 1.0 (floorplan unchanged) |
 | top aspect | 1.0 to 1.6 | 1.582 (909.09 x 574.56 um) | release |
 | outline | slice at most 43,140 um2, top at most 522,330 um2 | 43,133.5 um2 and 522,327 um2 | release (goals) |
 | routing layers | slice to M6, top to M7 | as required | release |
-| static IR drop | 3% per rail, 1.5% per level | top 1.20% (VDD) and 1.23% (VSS) at the slices; 1.44% and 1.49% from bumps to cells | release (ir), `make checks` in the working build of 94f718c |
+| static IR drop | 3% per rail, 1.5% per level | top 1.20% (VDD) and 1.23% (VSS) at the slices; 1.44% and 1.49% from bumps to cells | release (ir, `make checks`) |
 | slice size | about 26,000 cells (estimate) | 27,570 cells at synthesis with TRACKERS = 6, the fewest allowed | release |
 | top size | about 15,000 cells (estimate) | 32,951 cells at synthesis, 53,663 placed; the plan sets about 33,000, because its storage alone is about 15,000 registers | release |
 | top cells (goal of release 1.1) | at most 56,000 placed cells | 53,663 (revision 54,920) | release (goals) |
 | top cell area (goal of release 1.1) | at most 9,600 um2 | 9,617.0 um2 (revision 9,731.8 um2): not met, pending | release (goals) |
-| late change: cells added or moved | at most 8% of the top's | 2.86% (1,257 added and 314 moved of 54,920 placed cells; 138 resized) | working build (frozen, goals) |
-| late change: clock tree | unchanged | 0 clock cells changed (1,562 held) | working build (frozen), ECO log |
-| DRC and LVS | no class beyond a stock block's | pass in the base top (DRC on 1,056 of 5,278 sampled windows) and in the slice; the revision still running | release |
+| late change: cells added or moved | at most 8% of the top's | 2.86% (1,257 added and 314 moved of 54,920 placed cells; 138 resized) | release (frozen, goals) |
+| late change: clock tree | unchanged | 0 clock cells changed (1,562 held) | release (frozen), ECO log |
+| DRC and LVS | no class beyond a stock block's | pass in both revisions of the top (DRC on 1,056 of 5,278 sampled windows) and in the slice | release |
 | hand-off views | both revisions | built, and read back: abstracts against the floorplans, 16 port arcs per corner within the 3.0 ps bound | `make check-handoff` in the working build of 94f718c, whose DEF, netlists and SPEF are byte-identical to the release build's |
-| sign-off verdict | SIGNOFF PASS at every level | `dir_slice` SIGNOFF PASS with the release bars; `anchoveta_dir` FAIL on the open area goal alone; `anchoveta_dir_eco` still running | release |
+| sign-off verdict | SIGNOFF PASS at every level | `dir_slice` SIGNOFF PASS with the release bars; `anchoveta_dir` and `anchoveta_dir_eco` FAIL on the open area goal alone | release |
 
 ## Status
 
