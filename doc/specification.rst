@@ -602,8 +602,8 @@ with a one-cycle pulse on ``walk_start``. Every slice answers each
 ``walk_start`` with exactly one pulse on ``walk_done``.
 
 A range purge first takes the requests that were in the slice when it
-started. At ``walk_start`` each ingress queue counts the flits that it holds,
-with the one in its input register, and the count falls as they are taken.
+started. Each ingress queue counts the flits that reached its port up to and
+including the cycle of ``walk_start``, and the count falls as they are taken.
 Those heads keep issuing while the purge runs, and the walker reads its first
 set only when both counts are zero, so the purge finds every entry that they
 allocate. The wait lasts as long as they wait for trackers, up to a memory
@@ -621,7 +621,9 @@ makes another pass over all sets until a pass finds no held entry.
 
 After its last pass the walker waits until no directory victim job is busy in
 the slice, including jobs started before the walk, and only then pulses
-``walk_done``. The walker applies this to resizes too. A range walk therefore
+``walk_done``. A job counts as busy from the cycle in which the pipeline
+allocates it, so the walker also waits for the job of the step that removes
+its last entry. The walker applies this to resizes too. A range walk therefore
 ends with no back-invalidation of a line in the range outstanding, which is the
 rule that the message model found (``range_waits_for_victim`` in the
 :doc:`protocol_models`). A request for a line that any other tracker still

@@ -209,8 +209,9 @@ Runs
      - The other cases of the design review, in order.
    * - ``+test=protocol``
      - The thirteen counterexamples of the :doc:`protocol_models`, each as
-       the sequence given there, under the same names, then the cases of
-       ``+test=ordering``.
+       the sequence given there, under the same names, with case
+       ``walk_waits_for_last_invalidation`` after ``range_waits_for_victim``,
+       then the cases of ``+test=ordering``.
    * - ``+test=ordering``
      - Cases ``range_purge_queued_read``, ``second_read_for_ownership``,
        ``resize_holds_queued_read`` and ``link_heads_alternate``, in order.
@@ -363,6 +364,14 @@ Runs
        at the head of link 0, and core 6's read of the moved line waits behind
        it when core 12 sends a size packet for 256 entries. Core 6's reads
        must wait for the resize walk and return core 3's values.
+   * - ``walk_waits_for_last_invalidation``
+     - Cores 2 and 10 share a line of slice 1 in directory set 255, the last
+       set that a walk reads, and core 0 sets a range over it while core 10
+       holds its acknowledge. Then cores 4 and 12 share a line of slice 2 in
+       set 255, which no longer indexes at 256 entries, and core 0 sends a
+       size packet for 256 entries while core 12 holds its acknowledge. Each
+       held core must receive the walk's invalidation, and neither answer may
+       come in the 100 cycles that follow while the acknowledge is held.
    * - ``link_heads_alternate``
      - In each slice, link 1 sends twelve hits back to back and core 2 one hit
        on link 0 a cycle after the first. Core 2's hit must be answered
@@ -378,10 +387,12 @@ timing fails when the race does not happen, so that a change of timing cannot
 turn it into a test of nothing. The same holds for ``dr2_recall_before_fill``,
 ``dr3_out_of_order``, ``dr14_upgrade_recall``, ``dr15_inv_before_fill``,
 ``range_purge_queued_read`` (each request must leave its link in the cycle
-given, and the first read must wait for a tracker) and
+given, and the first read must wait for a tracker),
 ``second_read_for_ownership`` (the second read must be answered before core
-9's where it is sent first, and the held fills must meet a recall) and
-``resize_holds_queued_read`` (core 5's reads must wait for core 4's misses).
+9's where it is sent first, and the held fills must meet a recall),
+``resize_holds_queued_read`` (core 5's reads must wait for core 4's misses)
+and ``walk_waits_for_last_invalidation`` (each walk must invalidate the held
+core).
 
 Running the bench
 -----------------

@@ -531,6 +531,7 @@ module anchoveta_dir_tb;
   `include "range_over_owned_line.svh"
   `include "request_behind_range_write.svh"
   `include "range_waits_for_victim.svh"
+  `include "walk_waits_for_last_invalidation.svh"
   `include "resize_with_traffic.svh"
   `include "same_set_spacing.svh"
   `include "miss_behind_held_line.svh"

@@ -484,6 +484,8 @@
       request_behind_range_write();
     if (wanted("range_waits_for_victim"))
       range_waits_for_victim();
+    if (wanted("walk_waits_for_last_invalidation"))
+      walk_waits_for_last_invalidation();
     if (wanted("resize_with_traffic"))
       resize_with_traffic();
     if (wanted("same_set_spacing"))

@@ -349,8 +349,10 @@ module dir_slice
   logic [127:0]   port_beat_q;
   logic [127:0]   array_data;
 
+  // A directory victim job counts from the cycle in which the pipeline
+  // allocates it, which is the cycle of the walk step that removes its entry
   always_comb begin
-    back_invalidate_busy = 1'b0;
+    back_invalidate_busy = alloc_coherence && alloc_coherence_fields.back_invalidate;
     for (int k = 0; k < TRACKERS; k++) begin
       back_invalidate_busy = back_invalidate_busy || views[k].back_invalidate;
     end
