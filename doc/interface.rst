@@ -294,10 +294,13 @@ The cluster relies on these rules, and the testbench's core agents keep them.
   read for ownership of the line outstanding answers only after the fill of
   the oldest such read has arrived and been used, even when it holds a shared
   copy, and then answers from the line. Otherwise it answers clean.
-* A core may send a second read of a line before the first is answered. The
-  cluster recalls the line from the core before it answers that read, so the
-  fill of every read is a grant in the directory's order, and the core keeps
-  it as it keeps the fill of a single read.
+* A core may send a second coherent read of a line before the first is
+  answered. The cluster recalls the line from the core before it answers that
+  read, so the fill of every coherent read is a grant in the directory's
+  order, and the core keeps it as it keeps the fill of a single read. A second
+  non-coherent read bypasses the directory and is answered from the cache or
+  memory like the first, so it does not return data that the core holds and
+  has written.
 * Every owned line leaves a core by a writeback, clean or dirty, and stays in
   the core's writeback buffer until the writeback is answered. A core sends no
   new request for a line in its writeback buffer, and no writeback of a line
@@ -355,9 +358,12 @@ rises once the tag and directory arrays are cleared after reset.
        ``walk_last[43:6]``, ``walk_done`` (out)
      - ``walk_start`` is a one-cycle pulse, and the slice takes
        ``walk_resize``, ``walk_size``, ``walk_first`` and ``walk_last`` in
-       its cycle. Every slice answers each one with exactly one pulse on
-       ``walk_done``, sent only when no directory victim of the slice is
-       outstanding
+       its cycle. For a range purge, the flits that reached ``req0_`` and
+       ``req1_`` up to and including the cycle of ``walk_start`` are taken
+       before the purge reads the directory, and later coherent ones wait for
+       ``walk_done``. Every slice answers each ``walk_start`` with exactly one
+       pulse on ``walk_done``, sent only when no directory victim of the
+       slice is outstanding, including those of the walk's last step
 
 Memory restart pulse
 --------------------

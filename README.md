@@ -61,17 +61,14 @@ ended SIGNOFF PASS, and both revisions of the top passed every check but the
 goal of at most 9,600 um2 of cell area, which stands open in signoff/pending,
 so they are not signed off. `make checks` and `make checks-eco` passed.
 
-Release 1.2 mends two coherence defects in the slice, and all three layouts
-are built again from its RTL, frozen at 94f718c. A range purge now takes the
-requests that were already in a slice before it reads the directory, so it
-removes the entries that they allocate. A read that finds the line owned by
-its own core, a second read of that core, now recalls the line from it, and
-a core that holds a line owned answers a recall at once, so the second read
-no longer deadlocks behind a recall. The rules for the cores in
-[doc/interface.rst](doc/interface.rst) change with it, and the message model
-checks them with second reads. The revision's sign-off takes its own limits,
-whose core-link entry is the 555 ps budget. The interface document also
-corrects one crossing figure and the note on valids before the first credit.
+Release 1.2 builds all three layouts from the slice RTL of 94f718c. In that
+RTL a range purge takes the requests that were in a slice when it started
+before it reads the directory, so it removes the entries that they allocate,
+and a coherent read that finds the line owned by its own core recalls the
+line from it. A core that holds a line owned answers a recall at once, as the
+rules for the cores in [doc/interface.rst](doc/interface.rst) state, and the
+message model checks those rules with second reads. The revision's sign-off
+takes its own limits, whose core-link entry is the 555 ps budget.
 
 ## Targets and results
 
@@ -119,16 +116,17 @@ Release 1.2, item by item:
 - Range purge: the requests that were in a slice's queues when a range purge
   started are taken before it reads the directory, so no core but the owner
   keeps a coherent copy or a directory entry inside the range once the range
-  write is answered. Case `range_purge_queued_read` fails on the former RTL
-  and passes.
+  write is answered. Case `range_purge_queued_read` checks this with a read
+  that waits in its slice and with reads one to four cycles ahead of the
+  range write.
 - Second read for ownership: a read that finds the line owned by its own core
   recalls it, and a core that holds a line owned answers a recall at once, so
   both reads are answered with the data intact. Case
-  `second_read_for_ownership` deadlocks under the former rules and passes.
-  The message model checks the mended protocol with second reads, and the
-  three rules that it needed are in the rules for the cores and the
-  integration notes.
-- Both cases, and two that catch mutants of the new logic, run in
+  `second_read_for_ownership` checks both reads' answers, the single writer
+  and the value of the second fill. The message model checks the protocol
+  with second reads, and the three rules that it needs are in the rules for
+  the cores and the integration notes.
+- Both cases, and two that catch mutants of that logic, run in
   `+test=protocol` (and alone in `+test=ordering`), since the bench list
   holds the most runs that the sign-off command takes.
 - The revision's sign-off includes `signoff/anchoveta_dir_eco.limits.toml`,
