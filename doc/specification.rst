@@ -106,7 +106,7 @@ synthesis to bring ``dir_slice`` nearest 26,000 cells (see `Size`_). Clock gates
 tracker line buffers, the FIFO storage, the memory slots and chain stages, and
 the range table.
 
-The RTL is frozen at commit ``94f718c``, the last RTL change, which the
+The RTL is frozen at commit ``e39fad8``, the last RTL change, which the
 layouts of both levels and of the revision are built from. A later change to
 ``rtl/`` needs a reason from a sign-off report, a review finding or a failing
 test, and the run record of the run that follows it names that reason.
