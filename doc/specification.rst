@@ -738,13 +738,12 @@ of it.
 The tree builder balances each slice's clock pin at the insertion delay of
 the slice's routed timing view and the top's own registers within a skew limit
 of 30 ps, of which it keeps back about 35 ps for routing. A slice's registers
-then lie 224 to 260 ps behind its clock pin at the slow corner, and the
+then lie 220 to 250 ps behind its clock pin at the slow corner (release 1.3), and the
 spread over every sink is the top's window and the eight slices' windows
-taken together. In release 1.1 the top's registers lie at 649.2 to 688.8 ps,
-the slice pins within 11.5 ps of each other, and the earliest slice register
-9.1 ps before the top's first, which gives 48.7 ps at the slow corner and
-32.4 ps at the fast one (release 1.0: 55.2 and 37.7 ps), inside the aim of
-52.8 ps (5% of the bound in hand). That margin rests on where the slice pins
+taken together. In release 1.3 the late arrivals over every sink span 643.0
+to 696.1 ps at the slow corner, 53.1 ps, and 33.3 ps at the fast one: within
+the limit of 55.6 ps, but 0.3 ps over the project's aim of 52.8 ps (5% of the
+bound in hand). The spread rests on where the slice pins
 land in the tree: a skew limit of 20 ps and a pass of ``repair_clock_tree``
 left the routed spread of a trial build at 49.1 and 49.3 ps, and no balance step of the project's own
 holds the slice pins to the top's window. Any rebuild of the base that

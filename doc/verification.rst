@@ -490,19 +490,15 @@ the bench list alone.
      - pass
      -
 
-The mutants check catches 28 of 30 mutants drawn over all modules (at least
-26 needed) and 17 of 20 in control logic (at least 14), in a mutants run of
-the top whose bench held the ordering cases, after the range purge
-took the queued requests first and a read that finds its own core as the
-owner began to recall the line. The draw of that RTL holds two
-mutants that the bench list leaves alive, one in the new logic and one in
-the link pointer, and the cases ``resize_holds_queued_read`` and
-``link_heads_alternate`` were added to catch them. The case
-``directory_replacement_order`` catches one survivor of an earlier run. The
-five that remain change no output, or change one that the specification
-leaves free, as argued below. The arguments were checked by running all
-twelve runs on a copy of the RTL with all five mutations applied by hand,
-which passed, but they are not proved.
+In the release 1.3 run, the mutants check of the top catches 28 of 30
+mutants drawn over all modules (at least 26 needed) and 17 of 20 in control
+logic (at least 14). Its draw holds the five survivors below, each argued to
+change no output, or one that the specification leaves free. The table also
+holds three mutants that a directed case catches, with the case:
+``directory_replacement_order``, ``resize_holds_queued_read`` and
+``link_heads_alternate``. The arguments were checked by running all twelve
+runs on a copy of the RTL of ``94f718c`` with all five mutations applied by
+hand, which passed, but they are not proved.
 
 .. list-table::
    :header-rows: 1
@@ -570,17 +566,15 @@ which passed, but they are not proved.
        fourth. ``victim_valid`` is high in every cycle of that state.
 
 The mutants check of ``dir_slice`` runs the same testbench against each
-mutant of the slice. It passes its bar, and at release 1.0 it left the seven
-survivors below. Each survivor was applied by hand to a copy of the frozen RTL
-(0247ff9) in every slice, and all twelve runs were made on that copy with the
-simulator. Three new cases fail on their mutant and pass on the RTL. The
-mutants check, run again with the new cases (``--only bench,coverage,mutants``
-after ``v1.0``), catches those three and leaves four survivors, each argued
-equivalent below. The arguments were checked by running all twelve runs on
-hand-mutated copies, but they are not proved. After the range purge and the
-recall of an owner's own read were added to the RTL, the check, with the
-ordering cases in its bench, catches 28 of 30 and 18 of 20 and
-leaves the same four survivors, whose lines moved with the new code.
+mutant of the slice. In the release 1.3 run it catches 28 of 30 mutants (at
+least 85% needed) and 18 of 20 in control logic (at least 70%), and leaves
+four survivors: ``slice_rsp_out.sv`` line 45, ``slice_pipeline.sv`` lines
+1089 and 1296, and ``slice_walker.sv`` line 104, each argued equivalent
+below. The table also holds three mutants that the bench of release 1.0 left
+alive, with the case that catches each. Each survivor was applied by hand to
+a copy of the RTL of ``0247ff9`` in every slice, and all twelve runs passed on
+that copy in the simulator. That was not repeated on later RTL, and the
+arguments are not proved.
 
 .. list-table::
    :header-rows: 1

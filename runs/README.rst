@@ -462,3 +462,28 @@ pictures are drawn by ``flow/picture.tcl`` and scaled to 900 pixels wide.
      - 0 (router), DRC clean on sampled windows
      - 53,663 cells, 9,617.0 um2; revision 54,920, 9,731.8 um2
      - release_1_2.rst
+   * - record renewed for the walk-end repair
+     - all three
+     - layouts of ``114b9b1`` (RTL of ``e39fad8``), in the release clone
+     - ``signoff/dir_slice.toml`` whole, both revisions of the top by
+       ``--only`` runs of the recorded checks; all with ``--record``
+     - +57.7 slice, +94.9 top, +13.5 revision
+     - 0
+     - +7.9 slice, +5.2 top, +5.7 revision
+     - 0
+     - 0 (router)
+     - 52,914 cells, 9,562.0 um2; revision 53,840, 9,629.6 um2
+     - release_1_3.rst
+   * - release 1.3
+     - all three
+     - ``28325d5`` (layouts built on ``114b9b1``, equal inputs)
+     - ``make release`` on a clean clone: ``dir_slice`` and
+       ``anchoveta_dir`` SIGNOFF PASS, ``anchoveta_dir_eco`` SIGNOFF FAIL on the
+       open area goal alone; ``make checks`` and ``make checks-eco`` pass
+     - +57.7 slice, +94.9 top, +13.5 revision
+     - 0
+     - +7.9 slice, +5.2 top, +5.7 revision
+     - 0
+     - 0 (router), DRC clean on sampled windows
+     - 52,914 cells, 9,562.0 um2; revision 53,840, 9,629.6 um2
+     - release_1_3.rst

@@ -70,85 +70,92 @@ rules for the cores in [doc/interface.rst](doc/interface.rst) state, and the
 message model checks those rules with second reads. The revision's sign-off
 takes its own limits, whose core-link entry is the 555 ps budget.
 
+### Release 1.3
+
+Release 1.3 is commit 28325d5. Rebuild it the same way, from a clean clone of
+that commit with an empty `build/`, by `make release`
+([runs/release_1_3.rst](runs/release_1_3.rst)). In that run `dir_slice`
+and `anchoveta_dir` ended SIGNOFF PASS with the release bars, and the
+revision passed every check but the goal of at most 9,600 um2 of cell area,
+which stands open in signoff/pending, so it is not signed off. `make checks`
+and `make checks-eco` passed.
+
+Release 1.3 builds all three layouts from the slice RTL of e39fad8, in which
+a directory victim job counts as busy from the cycle in which the pipeline
+allocates it. A walk whose last step removes an entry with sharers therefore
+ends only once that entry's invalidations are acknowledged and any dirty data
+written, so a range write or size packet is answered after them. Case
+`walk_waits_for_last_invalidation` checks this for a range purge and a
+resize. The constraints, floorplans, flow settings and the ECO of the late
+change are those of release 1.2, and no ECO script or metal change of an
+earlier layout is left unused.
+
 ## Targets and results
 
-Figures come from the release 1.2 run on commit 223dfc1 unless the last
+Figures come from the release 1.3 run on commit 28325d5 unless the last
 column names another.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core period, slice | 1.111 ns at SS | setup +54.7 ps, hold +6.8 ps, every mode and corner | release, `dir_slice` |
-| clk_core and clk_mem, top | 1.111 ns and 1.250 ns at SS | setup +90.3 ps, hold +8.9 ps, every slack item passes (slices by their views) | release, `anchoveta_dir` |
-| the same after the late change (555 ps core links) | as above, with the core-link ports held to 555 ps by the revision's own limits | setup +31.7 ps, hold +8.9 ps, 48 of 48 slack items | release, `anchoveta_dir_eco` |
-| flat timing across the hierarchy | no negative slack | base: setup +42.6 ps, hold +15.8 ps (SS), +10.1 ps (FF); revision: setup +41.3 ps, hold +15.8 ps (SS), +10.1 ps (FF) | own flat timing (`make checks`, `make checks-eco`), release |
+| clk_core period, slice | 1.111 ns at SS | setup +57.7 ps, hold +7.9 ps, every mode and corner | release, `dir_slice` |
+| clk_core and clk_mem, top | 1.111 ns and 1.250 ns at SS | setup +94.9 ps, hold +5.2 ps, every slack item passes (slices by their views) | release, `anchoveta_dir` |
+| the same after the late change (555 ps core links) | as above, with the core-link ports held to 555 ps by the revision's own limits | setup +13.5 ps (a memory response input), hold +5.7 ps, 48 of 48 slack items | release, `anchoveta_dir_eco` |
+| flat timing across the hierarchy | no negative slack | base: setup +51.0 ps, hold +22.8 ps (SS), +10.1 ps (FF); revision: setup +27.4 ps, hold +21.8 ps (SS), +10.1 ps (FF) | own flat timing (`make checks`, `make checks-eco`), release |
 | slew, capacitance, fanout | Liberty and SDC limits | pass in the base (electrical, 13 of 13) | release |
 | hit latency without contention | at most 9 cycles | 8 cycles | bench `+test=latency`, release |
 | hit data per link | 1 beat per link per cycle | 1.000 (spread over slices; one slice alone reaches 0.4) | bench `+test=workload`, release |
-| SLVT share | at most 28% of cells | slice 1.1%, top 8.6%, revision 9.2% | counted in the DEFs as `make checks` does, release |
-| clock skew, all sinks | at most 5% of the period (aim 52.8 ps for clk_core) | top clk_core 44.5 ps (SS), 34.1 ps (FF); slice clk_core 33.0 ps | own flat timing (`make checks`), release |
-| partition utilization | 53% | 52.2% | release |
+| SLVT share | at most 28% of cells | slice 1.3%, top 9.0%, revision 8.9% | counted in the DEFs as `make checks` does, release |
+| clock skew, all sinks | at most 5% of the period (55.6 ps for clk_core; the project's aim is 52.8 ps) | top clk_core 53.1 ps (SS), 33.3 ps (FF): within the limit, 0.3 ps over the aim; slice clk_core 29.6 ps | own flat timing (`make checks`), release |
+| partition utilization | 53% | 52.1% | release |
 | channels between partitions | at most 12 um | 11.988 um | release 1.0 (floorplan unchanged) |
 | top aspect | 1.0 to 1.6 | 1.582 (909.09 x 574.56 um) | release |
 | outline | slice at most 43,140 um2, top at most 522,330 um2 | 43,133.5 um2 and 522,327 um2 | release (goals) |
 | routing layers | slice to M6, top to M7 | as required | release |
-| static IR drop | 3% per rail, 1.5% per level | top 1.20% (VDD) and 1.23% (VSS) at the slices; 1.44% and 1.49% from bumps to cells | release (ir, `make checks`) |
-| slice size | about 26,000 cells (estimate) | 27,570 cells at synthesis with TRACKERS = 6, the fewest allowed | release |
-| top size | about 15,000 cells (estimate) | 32,951 cells at synthesis, 53,663 placed; the plan sets about 33,000, because its storage alone is about 15,000 registers | release |
-| top cells (goal of release 1.1) | at most 56,000 placed cells | 53,663 (revision 54,920) | release (goals) |
-| top cell area (goal of release 1.1) | at most 9,600 um2 | 9,617.0 um2 (revision 9,731.8 um2): not met, pending | release (goals) |
-| late change: cells added or moved | at most 8% of the top's | 2.86% (1,257 added and 314 moved of 54,920 placed cells; 138 resized) | release (frozen, goals) |
-| late change: clock tree | unchanged | 0 clock cells changed (1,562 held) | release (frozen), ECO log |
-| DRC and LVS | no class beyond a stock block's | pass in both revisions of the top (DRC on 1,056 of 5,278 sampled windows) and in the slice | release |
-| hand-off views | both revisions | built, and read back: abstracts against the floorplans, 16 port arcs per corner within the 3.0 ps bound | `make check-handoff` in the working build of 94f718c, whose DEF, netlists and SPEF are byte-identical to the release build's |
-| sign-off verdict | SIGNOFF PASS at every level | `dir_slice` SIGNOFF PASS with the release bars; `anchoveta_dir` and `anchoveta_dir_eco` FAIL on the open area goal alone | release |
+| static IR drop | 3% per rail, 1.5% per level | top 1.19% (VDD) and 1.23% (VSS) at the slices; 1.43% and 1.47% from bumps to cells | release (ir, `make checks`) |
+| slice size | about 26,000 cells (estimate) | 26,886 cells at synthesis with TRACKERS = 6, the fewest allowed | release |
+| top size | about 15,000 cells (estimate) | 32,951 cells at synthesis, 52,914 placed; the plan sets about 33,000, because its storage alone is about 15,000 registers | release |
+| top cells (goal of release 1.1) | at most 56,000 placed cells | 52,914 (revision 53,840) | release (goals) |
+| top cell area (goal of release 1.1) | at most 9,600 um2 | 9,562.0 um2, met; revision 9,629.6 um2, not met, pending | release (goals) |
+| late change: cells added or moved | at most 8% of the top's | 2.30% (926 added and 314 moved of 53,840 placed cells; 137 resized) | release (frozen, goals) |
+| late change: clock tree | unchanged | 0 clock cells changed (1,406 held) | release (frozen), ECO log |
+| DRC and LVS | no class beyond a stock block's | pass in both revisions of the top (DRC on 1,056 of 5,278 sampled windows) and in the slice (88 of 440) | release |
+| hand-off views | both revisions | built, and read back: abstracts against the floorplans, 16 port arcs per corner within the 3.0 ps bound | `make check-handoff` in the release build |
+| sign-off verdict | SIGNOFF PASS at every level | `dir_slice` and `anchoveta_dir` SIGNOFF PASS with the release bars; `anchoveta_dir_eco` FAIL on the open area goal alone | release |
 
 ## Status
 
-Release 1.0 closed with every level and the revision by ECO passing sign-off
-with the release bars from a clean checkout. Release 1.1 changed the top's
-base layout. Release 1.2 changes the slice's RTL, so all three layouts are
-built again, and its run is in *Targets and results* and in
-[runs/release_1_2.rst](runs/release_1_2.rst). Every own check fails on its
-bad input (`make check-cases`, ten cases, release 1.0).
+Release 1.3 is the current release, and its run is in *Targets and results*
+and in [runs/release_1_3.rst](runs/release_1_3.rst). Every own check fails on
+its bad input (`make check-cases`, ten cases, release 1.0).
 
-Release 1.2, item by item:
+Release 1.3, item by item:
 
-- Range purge: the requests that were in a slice's queues when a range purge
-  started are taken before it reads the directory, so no core but the owner
-  keeps a coherent copy or a directory entry inside the range once the range
-  write is answered. Case `range_purge_queued_read` checks this with a read
-  that waits in its slice and with reads one to four cycles ahead of the
-  range write.
-- Second read for ownership: a read that finds the line owned by its own core
-  recalls it, and a core that holds a line owned answers a recall at once, so
-  both reads are answered with the data intact. Case
-  `second_read_for_ownership` checks both reads' answers, the single writer
-  and the value of the second fill. The message model checks the protocol
-  with second reads, and the three rules that it needs are in the rules for
-  the cores and the integration notes.
-- Both cases, and two that catch mutants of that logic, run in
-  `+test=protocol` (and alone in `+test=ordering`), since the bench list
-  holds the most runs that the sign-off command takes.
-- The revision's sign-off includes `signoff/anchoveta_dir_eco.limits.toml`,
-  whose core-link entry is 555 ps, so its constraint check holds the core
-  links to that budget.
-- Layouts: the slice has 27,570 cells at synthesis (26,882 before) and the
-  same floorplan. Setup is lower at the top (+90.3 ps against +105.6 ps) and
-  higher in the revision (+31.7 ps against +12.5 ps); hold is +6.8 ps in the
-  slice and +8.9 ps at the top (release 1.1: +8.9 and +10.1 ps). No ECO
-  script or metal change of an earlier layout is left unused.
-- The interface document corrects the memory response to core response
-  figure and the note on valids before the first credit, and fills gaps on
-  credits, crossings, walks, ignored bits and recall answers; the
-  specification lists the cache's pseudo-LRU updates.
+- Walk end: a directory victim job counts as busy from the cycle in which the
+  pipeline allocates it, so a walk (a purge or a resize) whose last step removes
+  an entry with sharers sends `walk_done` only after that entry's
+  invalidations are acknowledged. Case `walk_waits_for_last_invalidation` in
+  `+test=protocol` holds a sharer's acknowledge through a range purge and a
+  resize, and checks that neither answer comes while it is held.
+- Layouts: the slice has 26,886 cells at synthesis and the same floorplan;
+  setup is +57.7 ps and hold +7.9 ps in the slice, +94.9 ps and +5.2 ps at
+  the top, and +13.5 ps and +5.7 ps in the revision. The top's cells take
+  9,562.0 um2, which meets the goal of at most 9,600 um2, and `anchoveta_dir`
+  is signed off with the release bars, as `dir_slice` is.
+- The interface document states the cycle up to which a range purge takes
+  the flits at the slice's ports, and that the rule on second reads is for
+  coherent reads.
 
 Open, and watched:
 
-- The cell-area goal of both revisions (signoff/pending). The spine's
-  repeaters stand about 140 um of wire apart, against the 200 um of least
-  delay, because `repair_design` buffers the drivers' own nets and splits
-  about 1,100 chain wires on the global routes.
-- The `clk_core` skew margin (44.5 ps against the aim of 52.8 ps) rests on
+- The cell-area goal of the revision (signoff/pending): the ECO adds 926
+  cells to a base that meets the goal, and the revision's 9,629.6 um2 miss it
+  by 29.6 um2. The spine's repeaters stand about 140 um of wire apart,
+  against the 200 um of least delay, because `repair_design` buffers the
+  drivers' own nets and splits chain wires on the global routes.
+- Hold margins are thin at the top: +5.2 ps at the fast corner in the base
+  and +5.7 ps in the revision, by the slices' timing views (flat timing in
+  *Targets and results*).
+- The `clk_core` skew margin (53.1 ps at the slow corner, 0.3 ps over the project's aim of 52.8 ps and within the 55.6 ps limit) rests on
   where the slice pins land in the tree, not on a balance step of the
   project's own.
 - DRC is sampled at each level.
@@ -163,8 +170,8 @@ Known limits of the design as released:
 - The memory bridge grants each slice one request flit of credit, so a slice's
   memory write takes about 20 cycles.
 - The spine is sized by its 2,500 bus wires, not by its cells, so its rows are
-  mostly empty. The top's own rows, outside the slices, hold 9,617 um2 of
-  cells in about 170,900 um2 of core (6%, release 1.2), and those of the east
+  mostly empty. The top's own rows, outside the slices, hold 9,562 um2 of
+  cells in about 170,900 um2 of core (6%, release 1.3), and those of the east
   strip north and south of the spine hold none (layout picture above).
 - A slice issues an operation that uses its data array at most every three to
   four cycles, so its peak rate is one line every four cycles.
