@@ -89,9 +89,12 @@ Checks
    * - resets
      - No core port shows a valid or a credit from the third cycle of a
        core-domain reset, and no memory port from the third cycle of a
-       memory-domain reset. After a core-domain reset the cores have lost
-       everything, memory holds the latest value of every line, and no write
-       packet is left incomplete when the ports open.
+       memory-domain reset. The first credit after a core-domain reset comes
+       no earlier than 258 cycles after ``rst_core_n`` rises, when the array
+       clear that starts two cycles after it has taken its 256 cycles. After a
+       core-domain reset the cores have lost everything, memory holds the
+       latest value of every line, and no write packet is left incomplete when
+       the ports open.
    * - range writes
      - When a range write that sets an entry is answered, no core holds a
        coherent copy of a line inside the range. A coherent read by a core
@@ -564,6 +567,20 @@ hand, which passed, but they are not proved.
        reads the first victim beat, so it enters that state with the first
        beat, the four beats follow in consecutive cycles, and it leaves on the
        fourth. ``victim_valid`` is high in every cycle of that state.
+
+A hand mutation outside the draw, ``slice_clear.sv`` line 15 with ``ready``
+reset to 1, raises every slice's ``ready`` from reset, so the top opens the
+core ports as soon as its own 8 cycles have passed instead of after the
+array clear. The pipeline issues nothing while the clear runs, so the
+requests that the bench sends in that window wait in the slices, and no
+check but the first-credit check of the resets row above sees the change.
+That check catches it: on a copy of the RTL of
+``58804e8`` with the mutation applied, each of the twelve runs fails in the
+simulator, with the first credit after power-up 11 cycles after
+``rst_core_n`` rose and that after a later core-domain reset 11 to 88 cycles
+after it, where the drain is not longer than that. The unchanged RTL gives
+its first credit 260 cycles after ``rst_core_n`` rose, or 299 where the
+drain of a slow memory ends later.
 
 The mutants check of ``dir_slice`` runs the same testbench against each
 mutant of the slice. In the release 1.3 run it catches 28 of 30 mutants (at

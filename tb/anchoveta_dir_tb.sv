@@ -158,6 +158,10 @@ module anchoveta_dir_tb;
   bit rsp_hold [2];
   int blocked_rounds;
 
+  // Array clear after rst_core_n rises, from the specification's reset sequence
+  localparam int CLEAR_START_CYCLES = 2;
+  localparam int CLEAR_CYCLES = 256;
+
   // Reset and port state
   longint cycle;
   longint mem_cycle;
@@ -165,6 +169,7 @@ module anchoveta_dir_tb;
   int mem_reset_cycles;
   bit ports_closed;
   longint ports_open_cycle;
+  longint core_release_cycle;
   bit link_closed [2];
   longint link_open_cycle [2];
   longint last_invalidation;
@@ -367,12 +372,17 @@ module anchoveta_dir_tb;
     end
   endtask
 
-  // The first credit after a core-domain reset marks the end of the drain
+  // The first credit after a core-domain reset marks the end of the drain. It
+  // comes no earlier than the end of the array clear, which starts two cycles
+  // after rst_core_n rises and takes 256 cycles.
   task automatic open_ports();
     if (!ports_closed)
       return;
     ports_closed = 0;
     ports_open_cycle = model.now;
+    if (model.now - core_release_cycle < CLEAR_START_CYCLES + CLEAR_CYCLES)
+      model.fail($sformatf("first credit %0d cycles after rst_core_n rose, before the array clear ends at %0d",
+                           model.now - core_release_cycle, CLEAR_START_CYCLES + CLEAR_CYCLES));
     model.ports_open();
     $display("[%0d] core ports open", model.now);
   endtask
@@ -393,6 +403,10 @@ module anchoveta_dir_tb;
         end
       end
   endtask
+
+  // Cycle in which rst_core_n rose, counted as the port monitors count
+  always @(posedge rst_core_n)
+    core_release_cycle = cycle;
 
   // Core-domain reset state, asserted asynchronously
   always @(negedge rst_core_n) begin
@@ -556,6 +570,7 @@ module anchoveta_dir_tb;
     mem_reset_cycles = 0;
     ports_closed = 1;
     ports_open_cycle = 0;
+    core_release_cycle = 0;
     last_invalidation = 0;
     request_timeout = 20000;
     timed_out = 0;
